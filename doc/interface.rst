@@ -47,7 +47,7 @@ Ports
      - out
      - 1
      - clk
-     - ingest ready; low while ``rst_n`` is asserted
+     - ingest ready, low while ``rst_n`` is asserted
    * - ``s_axis_tdata``
      - in
      - 64
@@ -67,12 +67,13 @@ Ports
      - in
      - 1
      - clk
-     - on the last beat of a page: the page closes the context's write
+     - on the last beat of a page: the page closes the context's write;
+       ignored on every other beat
    * - ``desc_valid``
      - out
      - 1
      - clk
-     - descriptor valid; low while ``rst_n`` is asserted
+     - descriptor valid, low while ``rst_n`` is asserted
    * - ``desc_ready``
      - in
      - 1
@@ -107,7 +108,8 @@ Ports
      - out
      - 1
      - cfg_clk
-     - one cycle, ends the access; low while ``cfg_rst_n`` is asserted
+     - high for one cycle to end the access, low while ``cfg_rst_n`` is
+       asserted
    * - ``cfg_rdata``
      - out
      - 32
@@ -222,8 +224,8 @@ cross through synchronizers.
      - ``CONTROL``
      - W
      - 0
-     - bit 0 ``BIST_START``: write 1 to start BIST; reads 0; ignored while
-       BIST runs
+     - bit 0 ``BIST_START``: a write of 1 starts BIST. It reads 0, and a
+       write while BIST runs is ignored.
    * - 0x008
      - ``STATUS``
      - RO, W1C

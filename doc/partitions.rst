@@ -40,14 +40,15 @@ Page bus (top to chunker and lanes)
      - meaning
    * - ``page_valid``
      - 1
-     - a beat is present; each lane gets its own, high only for beats of pages
-       dispatched to it; the chunker sees every beat
+     - a beat is present. Each lane gets its own, high only for beats of
+       pages dispatched to it. The chunker sees every beat.
    * - ``page_data``
      - 64
      - the beat's eight bytes
    * - ``page_ctx``
      - 6
-     - the page's context, on every beat
+     - the page's context (the first beat's ``s_axis_tid``), on every beat of
+       the page, also when the tid changes within it
    * - ``page_first``
      - 1
      - first beat of a page
@@ -62,7 +63,7 @@ Page bus (top to chunker and lanes)
      - with ``page_last``: the page is malformed and is dropped
    * - ``page_seq``
      - 5
-     - lanes only; with ``page_last`` of a good page: its sequence number
+     - lanes only, with ``page_last`` of a good page: its sequence number
        within its context, modulo 32
 
 Rules:
@@ -72,9 +73,15 @@ Rules:
 - Between the last beat of a page and the first beat of the next there are at
   least two cycles with ``page_valid`` low on the chunker's bus. The chunker
   relies on this: a page's state store always reaches its SRAM before the next
-  page's load is issued (see Chunker).
+  page's load is issued (see the specification, section Chunker).
 - A good page is exactly 512 beats. A bad page can have 1 to 512 beats.
 - ``page_close`` is ``s_axis_tuser[0]`` of the page's last beat.
+- The chunker stores nothing for a bad page and ignores its close, so the
+  context's state and valid bit stay as they were. A good close page clears
+  the context's valid bit.
+- The two idle cycles leave exactly one cycle between each state SRAM's store
+  and the next page's read. A further store-side stage in the chunker would
+  need a wider gap.
 
 Mark bus (chunker to top, top to lane)
 --------------------------------------
@@ -93,8 +100,8 @@ Mark bus (chunker to top, top to lane)
      - offset in the page of the chunk's last byte
    * - ``mark_page_end``
      - 1
-     - the page's last beat has passed the boundary select; no more marks of
-       that page follow
+     - the page's last beat has passed the boundary select, and no more
+       marks of that page follow
 
 The chunker presents the mark and page end of a beat exactly five port cycles
 after the beat's port cycle on ``page_*``. The top forwards them one cycle
@@ -143,8 +150,8 @@ Context grant and load (lane and top)
    * - ``grant_busy``
      - in
      - 1
-     - pulse: request refused; the lane may ask again later, for this or
-       another staged page
+     - pulse: request refused. The lane may ask again later, for this or
+       another staged page.
    * - ``ctx_ld_valid``
      - in
      - 1
@@ -290,7 +297,7 @@ BIST and test ports (every partition)
      - out
      - 1
      - low from ``bist_start`` until the level's March is complete, then high
-       until the next start; low after reset
+       until the next start, and low after reset
    * - ``bist_fail``
      - out
      - 2 (chunker), 4 (lane)
@@ -299,15 +306,15 @@ BIST and test ports (every partition)
    * - ``test_mode``
      - in
      - 1
-     - scan test; not flopped
+     - scan test, not flopped
    * - ``scan_en``
      - in
      - 1
-     - scan shift; not flopped, a buffered tree
+     - scan shift, not flopped, a buffered tree
    * - ``scan_in``
      - in
      - 8 (chunker), 32 (lane)
-     - chain inputs; stitched after the first global placement
+     - chain inputs, stitched after the first global placement
    * - ``scan_out``
      - out
      - 8 (chunker), 32 (lane)
@@ -344,16 +351,19 @@ These sit in ``rtl/common`` and are used at every level.
      - parameters ``RAMS``, ``ADDR_BITS``, ``DATA_BITS``, ``READ_LATENCY``;
        ``clk``, ``rst``, ``start``, ``done``, ``fail[RAMS-1:0]``,
        ``bist_sel``, ``ram_ce``, ``ram_we``, ``ram_addr``, ``ram_wdata``,
-       ``ram_rdata[RAMS*DATA_BITS-1:0]``
+       ``ram_rdata[RAMS*DATA_BITS-1:0]``, ``busy``, ``march_active``
      - March C- over all the level's SRAMs at once, one comparator and sticky
-       fail bit per SRAM, with the select timing above
+       fail bit per SRAM, with the select timing above. ``busy`` is high from
+       the start to done, ``march_active`` while a March operation is at the
+       SRAM pins
    * - ``clock_gate``
      - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
-     - the kit's integrated clock gate; ``test_enable`` is tied to ``scan_en``
+     - the kit's integrated clock gate, with ``test_enable`` tied to
+       ``scan_en``
    * - ``sync_2ff``
      - parameter ``WIDTH``; ``clk``, ``d``, ``q``
      - two-flop synchronizer for a level or a held bus qualified by one
    * - ``reset_sync``
      - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
-     - asserts asynchronously, releases after two edges; in test mode the
-       output is ``rst_in_n`` through one mux
+     - asserts asynchronously and releases after two edges. In test mode the
+       output is ``rst_in_n`` through one mux.
