@@ -10,9 +10,9 @@ designed, verified and hardened on its own.
 Conventions
 -----------
 
-- Every partition input except ``clk``, ``scan_en`` and ``test_mode`` is
-  captured by a flop next to its pin inside the partition. Every partition
-  output is driven by a flop next to its pin. The top drives every partition
+- Every partition input except ``clk``, ``scan_en``, ``test_mode`` and
+  ``scan_in`` is captured by a flop next to its pin inside the partition.
+  Every partition output is driven by a flop next to its pin. The top drives every partition
   input from a flop and captures every partition output in a flop. A value
   therefore takes exactly one cycle from a flop on one side to the pin flop on
   the other.
@@ -296,8 +296,10 @@ BIST and test ports (every partition)
    * - ``bist_done``
      - out
      - 1
-     - low from ``bist_start`` until the level's March is complete, then high
-       until the next start, and low after reset
+     - falls within three port cycles of ``bist_start``, so the top reads it
+       only from the eighth cycle after the pulse; rises when the level's
+       March is complete and stays high until the next start; low after
+       reset
    * - ``bist_fail``
      - out
      - 2 (chunker), 4 (lane)
