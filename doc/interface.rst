@@ -264,7 +264,7 @@ cross through synchronizers.
    * - 0x020
      - ``ENGINES``
      - RO
-     - 12
+     - 8
      - number of SHA-256 engines in the block
    * - 0x024 + 4i
      - ``LANE_PAGES[i]``

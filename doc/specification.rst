@@ -56,6 +56,13 @@ scaled by the growth that the first placed lane shows, because about 3,300
 hold buffers on the SRAM inputs, repair and the clock tree come after
 synthesis.
 
+The first synthesis gave 12,051 cells for the chunker, 40,941 for a lane with
+three engines (one engine is about 10,400) and 16,426 for the top's own
+logic. Three engines make about 192,000 cells before placement and two make
+about 150,000, and placement only adds to both, so ``SHA_ENGINES`` is 2. The
+block is therefore larger than the 118,000 planned, because the engine is
+about twice the size that the plan assumed.
+
 Data flow
 ---------
 
@@ -363,15 +370,17 @@ the ceiling to 8 x 512 / 514 = 7.97 bytes per cycle.
 An engine runs one SHA-256 round per cycle, 64 rounds per 64-byte block plus
 a few cycles to load the next block, so it hashes about 0.95 bytes per cycle.
 The block sustains the lesser of 8 bytes per cycle and 0.95 times the engine
-count. Four lanes of 3 engines give 11.4, so the ingest limit of 8 applies.
+count. Four lanes of 2 engines give 7.6, which is below the ingest limit.
 
 The throughput run sends 16 contexts in strict rotation, each once in every 16
-pages, and must reach 95% of that limit, 7.6 bytes per cycle. Round-robin
-dispatch then gives a lane one page every 4 x 514 = 2,056 cycles. A page holds
-its buffer for about 4,900 cycles: the fill, the wait for an engine and the
-grant, and about 4,400 cycles of hashing with padding and the two exchanges.
-Four buffers turn over one page every 1,225 cycles and three engines one
-every 1,467, both well inside 2,056.
+pages, and must reach 95% of that limit, 7.22 bytes per cycle. Round-robin
+dispatch gives a lane one page every 4 x 514 = 2,056 cycles while ingest runs
+at full rate. A page holds its buffer for about 4,900 cycles: the fill, the
+wait for an engine and the grant, and about 4,400 cycles of hashing with
+padding and the two exchanges. Two engines turn over one page every 2,200
+cycles or so, so the lanes set the rate and the four buffers of each lane
+fill over the first 200 pages. The run therefore measures the rate over the
+last 80 of 320 pages, once the buffers are full.
 
 One context alone is hashed one page at a time, because its next page is
 granted only after the previous store. It runs at about 4,096 / 4,400 = 0.93

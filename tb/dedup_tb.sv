@@ -21,7 +21,7 @@ module dedup_tb;
   localparam logic [11:0] LANE_PAGES_ADDRESS  = 12'h024;
 
   localparam logic [31:0] ID_VALUE      = 32'h44454450;
-  localparam int          ENGINES_RESET = 12;
+  localparam int          ENGINES_RESET = 8;
   localparam int          LANES         = 4;
 
   localparam int BIST_BUSY    = 0;
@@ -36,7 +36,7 @@ module dedup_tb;
   localparam int BIST_OVERHEAD_CYCLES = 1000;   // start, drain and done crossings, polling
 
   // RUN LIMITS
-  localparam longint WATCHDOG_CYCLES = 150000;
+  localparam longint WATCHDOG_CYCLES = 250000;
   localparam int     DRAIN_PATIENCE  = 40000;   // four page hashes of one context
   localparam int     BIST_PATIENCE   = 100000;
   localparam int     CFG_PATIENCE    = 400;     // cfg_clk cycles
@@ -603,8 +603,10 @@ module dedup_tb;
 
   // WORKLOAD
   localparam int WORKLOAD_CONTEXTS = 16;
-  localparam int WORKLOAD_PAGES    = 80;
-  localparam int WORKLOAD_SKIP     = 16;   // pages before the steady state
+  localparam int WORKLOAD_PAGES    = 320;
+  // The 16 staging buffers can absorb a hashing deficit for about 200 pages,
+  // so the rate is taken over the last 80 pages, after they have filled.
+  localparam int WORKLOAD_SKIP     = 240;
 
   task automatic run_workload();
     int          contexts [$];

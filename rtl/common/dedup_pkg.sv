@@ -2,7 +2,7 @@
 package dedup_pkg;
 
   // SIZING
-  localparam int SHA_ENGINES = 3;          // per lane; 2 to 4 allowed
+  localparam int SHA_ENGINES = 2;          // per lane; 2 to 4 allowed
   localparam int LANES = 4;
   localparam int CONTEXTS = 64;
 
