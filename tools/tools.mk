@@ -1,0 +1,16 @@
+# SYNTHESIS
+# $(SYNTH) LEVEL OUTDIR writes OUTDIR/LEVEL.v, OUTDIR/cells.txt and OUTDIR/synth.log.
+SYNTH = tools/synth.sh
+
+# PLACE AND ROUTE
+# The Makefile adds -exit, -no_init and -threads, which may not be given twice.
+PNR = laypnr -no_splash
+OPENROAD_EXE = $(shell command -v laypnr)
+
+# SIMULATION
+SIM = poppy sim --threads 4
+
+# EQUIVALENCE
+# $(EQUIV) LEVEL [NETLIST] proves the netlist, by default build/LEVEL/synth/LEVEL.v, against the RTL.
+EQCHECK = eqcheck
+EQUIV = tools/equiv.sh
