@@ -792,7 +792,7 @@ module dedup_tb;
   endtask
 
   // MALFORMED PAGES
-  localparam int MALFORMED_PLANNED = 8;
+  localparam int MALFORMED_PLANNED = 9;
 
   // A write without the W1C bit leaves INGEST_ERROR set (the BIST bits are
   // read-only), and the W1C leaves MALFORMED_COUNT as it was
@@ -820,6 +820,9 @@ module dedup_tb;
 
     plan.push_back(random_good_page(a, 1'b0));
     plan.push_back(short_page(rng, a, 300, 1'b0));
+    plan.push_back(random_good_page(a, 1'b0));        // must start from the state before the short page
+    plan.push_back(short_page(rng, b, 1, 1'b0));      // one beat of another context between two pages of a
+    plan.push_back(random_good_page(a, 1'b0));
     plan.push_back(random_good_page(b, 1'b0));
     plan.push_back(long_page(rng, b, 600));           // two pages: 512 beats, then 88
     plan.push_back(random_good_page(a, 1'b0));

@@ -40,6 +40,13 @@ module sram_64x256_wrap (
     .rd_out  (ram_rdata)
   );
 
+  sram_select_check u_select_check (
+    .clk      (clk),
+    .bist_sel (bist_sel),
+    .fn_ce    (fn_ce),
+    .bist_ce  (bist_ce)
+  );
+
   // READ MUX
   assign rdata = test_mode ? wdata_q : ram_rdata;
 

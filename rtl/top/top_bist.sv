@@ -38,6 +38,7 @@ module top_bist
   logic [LEVELS-1:0] level_done;
   logic [LEVELS-1:0] seen_low;
   logic              drained;
+  logic [3:0]        quiet;     // cycles the block has been drained
   logic              finished;
   logic              counting;
 
@@ -61,6 +62,18 @@ module top_bist
   end
 
   assign drained = ingest_stopped && credits_full && !any_granted && !merge_busy;
+
+  // DRAIN WAIT
+  // The last context store can be written in the cycle the drain is seen, and
+  // no SRAM may be enabled within eight cycles of a BIST select change, so the
+  // start waits until the block has been drained for fifteen cycles.
+  always_ff @(posedge clk) begin
+    if (rst || state != BIST_DRAIN || !drained) begin
+      quiet <= '0;
+    end else if (quiet != 4'd15) begin
+      quiet <= quiet + 4'd1;
+    end
+  end
   assign finished = state == BIST_RUN && &seen_low && &level_done;
 
   // SEQUENCE
@@ -84,7 +97,7 @@ module top_bist
         end
 
         BIST_DRAIN: begin
-          if (drained) begin
+          if (drained && quiet == 4'd15) begin
             state <= BIST_RUN;
             start <= 1'b1;
           end
