@@ -1,0 +1,2 @@
+set mode scan
+source [file join [file dirname [info script]] .. partition.tcl]

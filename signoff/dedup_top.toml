@@ -1,0 +1,84 @@
+include = "signoff/dedup_top.limits.toml"
+design = "designs/dedup_top.json"
+
+[files]
+synth = "build/dedup_top/synth/dedup_top.v"
+def = "build/dedup_top/final/dedup_top.def"
+gds = "build/dedup_top/final/dedup_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dedup_top/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dedup_top/mbist.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/dedup_top/scan.sdc"]
+
+# SCAN PORTS
+# The tester's half period applies in every mode, on clk or cfg_clk by chain.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# PARTITIONS
+[[macro]]
+name = "chunker"
+lef = "build/chunker/abstract/chunker.lef"
+gds = "build/chunker/final/chunker.gds"
+lib = { slow = "build/chunker/abstract/chunker_slow.lib", typical = "build/chunker/abstract/chunker_typical.lib", fast = "build/chunker/abstract/chunker_fast.lib" }
+
+[[macro]]
+name = "hash_lane"
+lef = "build/hash_lane/abstract/hash_lane.lef"
+gds = "build/hash_lane/final/hash_lane.gds"
+lib = { slow = "build/hash_lane/abstract/hash_lane_slow.lib", typical = "build/hash_lane/abstract/hash_lane_typical.lib", fast = "build/hash_lane/abstract/hash_lane_fast.lib" }
+
+# SRAMS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv", "macros/sram_model.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv", "macros/sram_model.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv", "macros/sram_model.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func", "mbist"]
+reason = "each reset is asserted asynchronously and released through the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["scan"]
+reason = "in scan mode one mux bypasses each reset synchronizer, and the tester drives the reset like data on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.cross_req*", "u_regs.cross_done*"]
+reason = "the register port's request and answer are levels, each held until the other side has seen it through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.cross_we*", "u_cfg_port.cross_addr*", "u_cfg_port.cross_wdata*", "u_regs.cross_rdata*"]
+reason = "the access fields and the read data are held from before the request or answer rises until the other side has seen it"
