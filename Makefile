@@ -1,0 +1,95 @@
+-include tools/tools.mk
+
+NUM_THREADS ?= 4
+BUILD := build
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+LEVELS := chunker hash_lane dedup_top
+PARTITIONS := chunker hash_lane
+
+export NUM_THREADS PLATFORM_DIR
+export BUILD_DIR := $(BUILD)
+
+STAGE := $(PYTHON) scripts/stage.py
+RUN_PNR = env LEVEL=$* $(PNR) -exit -no_init -threads $(NUM_THREADS)
+LEVEL_SETUP = flow/setup.tcl flow/levels/$*.tcl flow/levels/common.tcl flow/levels/partition.tcl constraints/$* \
+  $(wildcard constraints/*.tcl)
+
+.PHONY: all test ci check-floorplan pictures \
+  $(foreach stage,synth floorplan pdn place abstract picture bench early equiv,$(LEVELS:%=$(stage)-%))
+
+all: $(LEVELS:%=place-%) pictures
+
+# SYNTHESIS
+$(LEVELS:%=synth-%): synth-%:
+	$(STAGE) --name "synth $*" --dir $(BUILD)/$*/synth --outputs $*.v \
+	  --inputs rtl macros tools constraints designs/$*.json -- \
+	  $(SYNTH) $* $(BUILD)/$*/synth
+
+# FLOORPLAN, POWER GRID AND PLACEMENT
+$(LEVELS:%=floorplan-%): floorplan-%: synth-%
+	$(STAGE) --name "floorplan $*" --dir $(BUILD)/$*/floorplan --outputs $*.odb $*.def \
+	  --inputs flow/floorplan.tcl flow/scan_swap.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) \
+	    $(BUILD)/$*/synth/$*.v -- \
+	  $(RUN_PNR) flow/floorplan.tcl
+
+$(LEVELS:%=pdn-%): pdn-%: floorplan-%
+	$(STAGE) --name "pdn $*" --dir $(BUILD)/$*/pdn --outputs $*.odb $*.def \
+	  --inputs flow/pdn.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/floorplan/$*.odb -- \
+	  $(RUN_PNR) flow/pdn.tcl
+
+$(LEVELS:%=place-%): place-%: pdn-%
+	$(STAGE) --name "place $*" --dir $(BUILD)/$*/place --outputs $*.odb $*.def $*.v $*.chains \
+	  --inputs flow/place.tcl flow/scan_stitch.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) \
+	    $(BUILD)/$*/pdn/$*.odb -- \
+	  $(RUN_PNR) flow/place.tcl
+
+# The top places each partition as a block, from the LEF abstract and timing
+# view of its placed layout.
+$(PARTITIONS:%=abstract-%): abstract-%: place-%
+	$(STAGE) --name "abstract $*" --dir $(BUILD)/$*/abstract --outputs $*.lef $*_slow.lib \
+	  --inputs flow/abstract.tcl $(LEVEL_SETUP) $(BUILD)/$*/place/$*.odb -- \
+	  $(RUN_PNR) flow/abstract.tcl
+
+BLOCK_VIEWS_dedup_top := $(PARTITIONS:%=$(BUILD)/%/abstract)
+floorplan-dedup_top pdn-dedup_top place-dedup_top: $(PARTITIONS:%=abstract-%)
+
+# PICTURES
+pictures: $(LEVELS:%=picture-%)
+
+$(LEVELS:%=picture-%): picture-%: place-%
+	$(STAGE) --name "picture $*" --dir $(BUILD)/$*/picture --outputs $*.png \
+	  --inputs scripts/layout_picture.tcl $(BUILD)/$*/place/$*.def $(BLOCK_VIEWS_$*) -- \
+	  sh -c "env LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	    -threads $(NUM_THREADS) scripts/layout_picture.tcl && \
+	    convert $(BUILD)/$*/picture/$*_full.png -resize 640x -colors 32 PNG8:$(BUILD)/$*/picture/$*.png"
+
+# CHECKS
+$(LEVELS:%=bench-%): bench-%:
+	signoff run -j $(NUM_THREADS) signoff/$*.toml --only lock,design,bench
+
+# The early run judges the placed layout of the levels that CI places, and the
+# synthesized netlist of the others.
+EARLY_PLACED ?= hash_lane
+EARLY_NETLIST := $(filter-out $(EARLY_PLACED),$(LEVELS))
+
+$(EARLY_PLACED:%=early-%): early-%: place-%
+	signoff run -j $(NUM_THREADS) signoff/$*.toml --early $(BUILD)/$*/place/$*.def
+
+$(EARLY_NETLIST:%=early-%): early-%: synth-%
+	signoff run -j $(NUM_THREADS) signoff/$*.toml --early $(BUILD)/$*/synth/$*.v
+
+$(LEVELS:%=equiv-%): equiv-%: place-%
+	$(EQUIV) $* $(BUILD)/$*/place/$*.v
+
+CHECK_LEVELS ?= $(LEVELS)
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) $(CHECK_LEVELS)
+
+ci test:
+	$(PYTHON) scripts/ci.py
+
+# MODELS
+# The Murphi models run outside CI.
+-include model/model.mk

@@ -1,0 +1,65 @@
+source flow/levels/common.tcl
+
+# FLOORPLAN
+set core_margin 0.0
+set channel 12.0          ;# widest channel between partitions
+set strip_width 10.0      ;# east strip for the descriptor output stage
+
+# PARTITIONS
+# Each lane is mirrored so that its west (bus) edge faces the spine.
+set block_masters {hash_lane chunker}
+set block_slots {
+  u_lane0   hash_lane NW R180
+  u_lane1   hash_lane NE MX
+  u_lane2   hash_lane SW MY
+  u_lane3   hash_lane SE R0
+  u_chunker chunker   C  R0
+}
+set strip_instances {u_desc_out.*}
+set ingest_ports {s_axis_*}
+set ingest_depth 12.0
+
+# MACROS
+# Context SRAMs 0 and 1 at the north end of the spine, 2 and 3 at the south
+# end, each pair back to back with its pins towards the lanes. Both pairs stand
+# off the die edge to leave the pin slots and the clock root free.
+set macro_masters {fakeram7_64x256}
+set macro_slots {
+  {0.5 0.92 R0}
+  {0.5 0.92 MY}
+  {0.5 0.08 R0}
+  {0.5 0.08 MY}
+}
+set spine_macro_width 66.5
+
+# PINS
+# The descriptor pins spread over the whole east edge, each beside its flop
+# in the output stage.
+set spread_sides {right}
+set pin_sides {
+  left:west_channel {s_axis_*}
+  top:spine         {cfg_*}
+  right             {desc_*}
+  bottom:spine      {clk rst_n test_mode scan_en scan_in* scan_out*}
+}
+
+# POWER
+# M9 lies under the bump columns, 50 um apart and alternating VDD and VSS.
+# The partitions' M6 pins join the grid through the M7 straps over them.
+set supply_pin_layers {}
+lappend power_straps {M7 0.544 1.6 10.8 2.0} {M8 1.6 8.4 20.0 4.0}
+set bump_pitch 50.0
+set bump_strap_width 3.2
+lappend power_connects {M6 M7 {0.34 0.08}} {M7 M8} {M8 M9 0.114}
+set block_power_connects {{M6 M7 {0.34 0.08}}}
+
+# ROUTING
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# SCAN
+# Chains 0 to 135 belong to the partitions and pass the top unstitched.
+set scan_chains {clk {136 155} cfg_clk {156 156}}
+
+# PLACEMENT
+set place_density 0.55

@@ -1,0 +1,85 @@
+set stage pdn
+source flow/setup.tcl
+
+read_libraries
+read_db $build/$level/floorplan/$level.odb
+set block [ord::get_db_block]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+proc add_connects {grid connects} {
+  foreach connect $connects {
+    lassign $connect lower upper cut_pitch
+    if {$cut_pitch eq ""} {
+      add_pdn_connect -grid $grid -layers [list $lower $upper]
+    } else {
+      add_pdn_connect -grid $grid -layers [list $lower $upper] -cut_pitch $cut_pitch
+    }
+  }
+}
+
+# STANDARD CELL GRID
+if {$supply_pin_layers eq {}} {
+  define_pdn_grid -name core -voltage_domains CORE
+} else {
+  define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
+}
+foreach strap $power_straps {
+  lassign $strap layer width spacing pitch offset
+  if {$width eq "followpins"} {
+    add_pdn_stripe -grid core -layer $layer -width $spacing -followpins
+  } else {
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+      -pitch $pitch -offset $offset
+  }
+}
+
+# BUMP STRAPS
+# One M9 strap under each bump column, VDD and VSS in turn, with the array
+# centred on the die.
+if {[info exists bump_pitch]} {
+  set die_width [microns [[$block getDieArea] dx]]
+  set die_height [microns [[$block getDieArea] dy]]
+  set columns [expr {int($die_width / $bump_pitch)}]
+  set rows [expr {int($die_height / $bump_pitch)}]
+  set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+  set first_row [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+  add_pdn_stripe -grid core -layer M9 -width $bump_strap_width \
+    -spacing [expr {$bump_pitch - $bump_strap_width}] -pitch [expr {2 * $bump_pitch}] \
+    -offset [expr {$first_column - $bump_strap_width / 2}]
+  set bumps [open $stage_dir/bumps.tsv w]
+  puts $bumps "net\tlayer\tx_um\ty_um"
+  for {set column 0} {$column < $columns} {incr column} {
+    set net [expr {$column % 2 ? "VSS" : "VDD"}]
+    for {set row 0} {$row < $rows} {incr row} {
+      puts $bumps [format "%s\tM9\t%.3f\t%.3f" $net \
+        [expr {$first_column + $column * $bump_pitch}] [expr {$first_row + $row * $bump_pitch}]]
+    }
+  }
+  close $bumps
+  puts "PDN $level: $columns x $rows bumps on a $bump_pitch um pitch (bumps.tsv)"
+}
+add_connects core $power_connects
+
+# SRAM GRIDS
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [lrepeat 4 $macro_halo]
+add_connects srams $macro_power_connects
+
+# PARTITION GRIDS
+if {$block_masters ne {}} {
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $block_masters \
+    -grid_over_boundary
+  add_connects partitions $block_power_connects
+}
+
+pdngen
+
+check_supplies
+
+write_db $stage_dir/$level.odb
+write_def $stage_dir/$level.def
