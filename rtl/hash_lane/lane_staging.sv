@@ -147,8 +147,16 @@ module lane_staging (
       buffer_close[beat_buffer] <= page_close;
     end
     if (mark_valid && buffer_mark_count[mark_buffer] != 3'd4) begin
-      buffer_marks[mark_buffer][12*buffer_mark_count[mark_buffer][1:0] +: 12] <= mark_offset;
       buffer_mark_count[mark_buffer] <= buffer_mark_count[mark_buffer] + 3'd1;
+    end
+    // Constant slot indices: a part-select at a variable offset inside a
+    // variable element was read differently by two of our tools.
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (mark_valid && mark_buffer == 2'(b) && buffer_mark_count[b] == 3'(k)) begin
+          buffer_marks[b][12*k +: 12] <= mark_offset;
+        end
+      end
     end
     if (mark_page_end) begin
       marks_done[mark_buffer] <= 1'b1;
