@@ -1,4 +1,4 @@
-include = "signoff/chunker.limits.toml"
+include = ["signoff/chunker.limits.toml", "signoff/chunker.verify.toml"]
 design = "designs/chunker.json"
 
 [files]

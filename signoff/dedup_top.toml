@@ -1,4 +1,4 @@
-include = "signoff/dedup_top.limits.toml"
+include = ["signoff/dedup_top.limits.toml", "signoff/dedup_top.verify.toml"]
 design = "designs/dedup_top.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/hash_lane.limits.toml"
+include = ["signoff/hash_lane.limits.toml", "signoff/hash_lane.verify.toml"]
 design = "designs/hash_lane.json"
 
 [files]
