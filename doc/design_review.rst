@@ -35,7 +35,7 @@ The status column says how far the covering test or run has got:
      - Testbench ``backpressure`` (consecutive pages of one context in
        different lanes under long ``desc_ready`` stalls). Murphi
        ``context_ownership`` (order check).
-     - model passed, testbench written
+     - model passed, testbench passed on the RTL
    * - DR-2
      - serious
      - The chunker's state SRAM has no valid bit. After ``rst_n`` in
@@ -49,7 +49,7 @@ The status column says how far the covering test or run has got:
      - Testbench ``reset_core`` (the same context after the reset) and
        ``mbist`` (the context that ran before BIST). Four-state reset check.
        Murphi ``chunker_state``.
-     - model passed, testbench written, reset check not written
+     - model passed, testbench passed on the RTL, reset check not written
    * - DR-3
      - serious
      - A close page can hold five chunk ends (content ends at 600, 1,624,
@@ -63,7 +63,7 @@ The status column says how far the covering test or run has got:
      - Reference model checks (five descriptors, content end in the last
        beat, content end on the last byte, constant data). Testbench
        ``close``.
-     - model passed, testbench written
+     - model passed, testbench passed on the RTL
    * - DR-4
      - serious
      - A short page (``tlast`` on beat 300) while a beat counter ends pages
@@ -75,7 +75,7 @@ The status column says how far the covering test or run has got:
      - Testbench ``malformed`` (short, long and ``tid``-changing pages, each
        followed by good traffic that must match the model without them).
        Reference model check.
-     - model passed, testbench written
+     - model passed, testbench passed on the RTL
    * - DR-5
      - serious
      - ``rst_n`` falls between edges while ``s_axis_tvalid`` and
@@ -87,7 +87,7 @@ The status column says how far the covering test or run has got:
      - Testbench ``reset_core`` and ``reset_cfg`` (each reset alone, asserted
        between edges with a transfer pending, and an access in the first
        cycle after the release).
-     - written
+     - testbench passed on the RTL
    * - DR-6
      - serious
      - The 322 east pins do not fit the 12 um channel between ``u_lane1``
@@ -99,7 +99,7 @@ The status column says how far the covering test or run has got:
        channel as four 80-bit beats. The die grows to about 460 x 230 um.
      - Floorplan check in CI (pin sides and spacing). Global route of the top
        without overflow in the east channel.
-     - check written, no placed top yet
+     - floorplan check passed on the placed top, global route not run
    * - DR-7
      - minor
      - The die figures did not close: 2 x 104 + 12 is 220, not 225, and a
@@ -108,7 +108,7 @@ The status column says how far the covering test or run has got:
        counted as cells and macros over the partition core. The first
        synthesis fixes the outline.
      - Utilization and channel check in CI on each placed level.
-     - written
+     - floorplan check passed on every placed level
    * - DR-8
      - minor
      - ``SHA_ENGINES`` chosen on the synthesized count overshoots the placed
@@ -120,7 +120,7 @@ The status column says how far the covering test or run has got:
        on SRAM pins, because the test mux rule covers test logic only.
      - Run record of the first synthesis and placement, with the counts and
        the choice.
-     - not written
+     - passed (run record First synthesis and the engine count)
    * - DR-9
      - minor
      - Dispatch to the lowest-numbered free lane left lane 3 idle and gave
@@ -132,7 +132,7 @@ The status column says how far the covering test or run has got:
        single-context rate.
      - Testbench ``workload`` (``FIGURE bytes_per_cycle``, ``FIGURE
        sha_engines`` and the pages per lane) and ``single``.
-     - written
+     - testbench passed on the RTL
    * - DR-10
      - minor
      - A BIST start in single-context traffic first drains up to 16 staged
@@ -141,7 +141,7 @@ The status column says how far the covering test or run has got:
      - The 20,000 cycles count from the first March operation. The drain
        bound is stated separately.
      - Testbench ``mbist`` (``BIST_CYCLES`` and a start in mid-traffic).
-     - written
+     - testbench passed on the RTL
    * - DR-11
      - minor
      - A flop next to every partition pin cannot hold for ``clk``,
@@ -158,7 +158,7 @@ The status column says how far the covering test or run has got:
      - The four synchronizer flops are left out of the chains, listed, and
        bypassed in test mode.
      - Chain check in CI, which names them.
-     - written
+     - chain check passed on the placed levels
    * - R2-1
      - serious
      - Hold between the top and the partitions is never checked at the slow
@@ -180,9 +180,10 @@ The status column says how far the covering test or run has got:
      - No bypass. The top leaves two idle cycles between pages, so every
        store reaches the SRAM before the next load, and a malformed page
        leaves its context's state as it loaded it.
-     - Testbench ``malformed`` (one-beat pages between pages of one
-       context). Murphi ``chunker_state``.
-     - model passed, testbench written
+     - Testbench ``malformed`` (a good page right after a dropped page of
+       its own context, and a one-beat page of another context between two
+       pages of one context). Murphi ``chunker_state``.
+     - model passed, testbench passed on the RTL
    * - R2-3
      - serious
      - Closing a context does not clear its record in the context store. The
@@ -193,7 +194,7 @@ The status column says how far the covering test or run has got:
        releases the grant.
      - Testbench ``close`` (a write after a close starts at offset 0).
        Murphi ``context_ownership``.
-     - model passed, testbench written
+     - model passed, testbench passed on the RTL
    * - R2-4
      - serious
      - The BIST select path to the SRAMs is timed at speed in no mode. One
@@ -201,5 +202,9 @@ The status column says how far the covering test or run has got:
        the first March write would be wrong.
      - Every SRAM enable is low for eight cycles before and after each
        select change, so the 4 ns scan timing bounds the path.
-     - Testbench ``mbist``. Scan-mode timing.
-     - testbench written, timing not run
+     - An assertion in every SRAM wrapper fails on an enable within eight
+       cycles of a select change. It failed in the ``mbist`` run, because
+       the last context store of the drain was written six cycles before the
+       select rose, and the top now starts BIST only after fifteen drained
+       cycles. Scan-mode timing.
+     - assertion failed once and passes since the fix, scan timing not run
