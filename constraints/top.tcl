@@ -46,8 +46,15 @@ if {$mode eq "scan"} {
 }
 
 # SCAN, SOUTH
-# The tester's half period in every mode. The last chain is the register
-# port's and runs on cfg_clk, all others on clk.
+# The tester's half period in scan mode. Outside it scan_en is held at 0 and
+# the chains carry no data, so a tenth of the period only bounds the paths
+# and leaves the partitions' pin budgets intact. The last chain is the
+# register port's and runs on cfg_clk, all others on clk.
+if {$mode eq "scan"} {
+  set scan_share 0.5
+} else {
+  set scan_share 0.1
+}
 set last [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_in {}
 set core_out {}
@@ -55,8 +62,8 @@ for {set chain 0} {$chain < $last} {incr chain} {
   lappend core_in [get_ports "scan_in\[$chain\]"]
   lappend core_out [get_ports "scan_out\[$chain\]"]
 }
-port_budget clk [expr {0.5 * $core_period}] $core_in $core_out
-port_budget cfg_clk [expr {0.5 * $cfg_period}] [get_ports "scan_in\[$last\]"] [get_ports "scan_out\[$last\]"]
+port_budget clk [expr {$scan_share * $core_period}] $core_in $core_out
+port_budget cfg_clk [expr {$scan_share * $cfg_period}] [get_ports "scan_in\[$last\]"] [get_ports "scan_out\[$last\]"]
 if {$mode eq "scan"} {
   port_budget clk [expr {0.5 * $core_period}] [get_ports scan_en] {}
   port_budget cfg_clk [expr {0.5 * $cfg_period}] [get_ports scan_en] {}
@@ -78,7 +85,11 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # synchronizers, and the access fields and read data stay held until the
 # synchronized handshake has arrived. One core period bounds every such path
 # and keeps the skew between the held bits well inside the two-flop delay.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# In scan mode the tester drives both clocks in phase at 4 ns, so paths
+# between them are timed as within one clock there.
+if {$mode ne "scan"} {
+  set_max_delay -ignore_clock_latency 943 -from [get_clocks cfg_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+  set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks cfg_clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+}

@@ -20,12 +20,13 @@ name = "scan"
 sdc = ["constraints/dedup_top/scan.sdc"]
 
 # SCAN PORTS
-# The tester's half period applies in every mode, on clk or cfg_clk by chain.
+# Outside scan mode the chains carry no data, and a tenth of the period
+# bounds them, on clk or cfg_clk by chain.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "mbist"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 # PARTITIONS
 [[macro]]
