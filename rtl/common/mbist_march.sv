@@ -47,6 +47,12 @@ module mbist_march #(
   logic                  wait_over;
   logic [RAMS-1:0]       mismatch;
 
+  localparam int GROUP_BITS = 16;
+  localparam int GROUPS = (DATA_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
+  logic [RAMS-1:0][GROUPS-1:0] group_mismatch;
+  logic                        compare_valid;
+
   // MARCH C- ELEMENTS
   // 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0
   assign op_write = step || element == 3'd0;
@@ -161,14 +167,33 @@ module mbist_march #(
     end
   end
 
+  // The compare takes two cycles, sixteen-bit groups and then their OR,
+  // because a 256-bit word arrives late from an SRAM across the spine.
   for (genvar ram = 0; ram < RAMS; ram++) begin : g_compare
-    assign mismatch[ram] = |(ram_rdata[ram*DATA_BITS +: DATA_BITS] ^ {DATA_BITS{expect_one[READ_LATENCY]}});
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      localparam int LOW = group * GROUP_BITS;
+      localparam int WIDTH = (LOW + GROUP_BITS > DATA_BITS) ? DATA_BITS - LOW : GROUP_BITS;
+
+      always_ff @(posedge clk) begin
+        group_mismatch[ram][group] <= |(ram_rdata[ram*DATA_BITS + LOW +: WIDTH] ^ {WIDTH{expect_one[READ_LATENCY]}});
+      end
+    end
+
+    assign mismatch[ram] = |group_mismatch[ram];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= check[READ_LATENCY];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       fail <= '0;
-    end else if (check[READ_LATENCY]) begin
+    end else if (compare_valid) begin
       fail <= fail | mismatch;
     end
   end

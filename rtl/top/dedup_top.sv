@@ -76,7 +76,7 @@ module dedup_top
   logic [LANES-1:0][4:0]                lane_grant_seq;
   logic [LANES-1:0]                     lane_grant_busy;
   logic [LANES-1:0]                     lane_ld_valid;
-  logic [255:0]                         ld_data;
+  logic [LANES-1:0][255:0]              ld_data;
   logic [LANES-1:0]                     lane_st_req;
   logic [LANES-1:0][5:0]                lane_st_ctx;
   logic [LANES-1:0]                     lane_st_close;
@@ -380,7 +380,7 @@ module dedup_top
     .grant_seq     (lane_grant_seq[0]),
     .grant_busy    (lane_grant_busy[0]),
     .ctx_ld_valid  (lane_ld_valid[0]),
-    .ctx_ld_data   (ld_data),
+    .ctx_ld_data   (ld_data[0]),
     .ctx_st_req    (lane_st_req[0]),
     .ctx_st_ctx    (lane_st_ctx[0]),
     .ctx_st_close  (lane_st_close[0]),
@@ -420,7 +420,7 @@ module dedup_top
     .grant_seq     (lane_grant_seq[1]),
     .grant_busy    (lane_grant_busy[1]),
     .ctx_ld_valid  (lane_ld_valid[1]),
-    .ctx_ld_data   (ld_data),
+    .ctx_ld_data   (ld_data[1]),
     .ctx_st_req    (lane_st_req[1]),
     .ctx_st_ctx    (lane_st_ctx[1]),
     .ctx_st_close  (lane_st_close[1]),
@@ -460,7 +460,7 @@ module dedup_top
     .grant_seq     (lane_grant_seq[2]),
     .grant_busy    (lane_grant_busy[2]),
     .ctx_ld_valid  (lane_ld_valid[2]),
-    .ctx_ld_data   (ld_data),
+    .ctx_ld_data   (ld_data[2]),
     .ctx_st_req    (lane_st_req[2]),
     .ctx_st_ctx    (lane_st_ctx[2]),
     .ctx_st_close  (lane_st_close[2]),
@@ -500,7 +500,7 @@ module dedup_top
     .grant_seq     (lane_grant_seq[3]),
     .grant_busy    (lane_grant_busy[3]),
     .ctx_ld_valid  (lane_ld_valid[3]),
-    .ctx_ld_data   (ld_data),
+    .ctx_ld_data   (ld_data[3]),
     .ctx_st_req    (lane_st_req[3]),
     .ctx_st_ctx    (lane_st_ctx[3]),
     .ctx_st_close  (lane_st_close[3]),

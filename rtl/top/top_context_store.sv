@@ -11,7 +11,7 @@ module top_context_store
   input  logic [LANES-1:0][4:0]       grant_seq,
   output logic [LANES-1:0]            grant_busy,
   output logic [LANES-1:0]            ld_valid,
-  output logic [255:0]                ld_data,
+  output logic [LANES-1:0][255:0]     ld_data,
   input  logic [LANES-1:0]            st_req,
   input  logic [LANES-1:0][5:0]       st_ctx,
   input  logic [LANES-1:0]            st_close,
@@ -74,6 +74,8 @@ module top_context_store
   logic                    load_zero;
   logic [3:0]              read_word;     // one-hot, SRAM read this cycle
   logic [3:0]              read_data;     // one-hot, its data is on rdata
+  logic [LANES-1:0]        load_valid;
+  logic [255:0]            load_data;
   logic [LANES-1:0]        store_owner;
   logic                    store_close;
   logic [3:0]              store_word;    // one-hot, next word to write
@@ -296,20 +298,38 @@ module top_context_store
   always_ff @(posedge clk) begin
     if (rst) begin
       read_data <= '0;
-      ld_valid <= '0;
+      load_valid <= '0;
     end else begin
       read_data <= read_word;
       for (int lane = 0; lane < LANES; lane++) begin
-        ld_valid[lane] <= |read_data && port_lane == 2'(lane);
+        load_valid[lane] <= |read_data && port_lane == 2'(lane);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    ld_data <= '0;
+    load_data <= '0;
     for (int word = 0; word < 4; word++) begin
       if (read_data[word] && !load_zero) begin
-        ld_data <= ram_rdata[word];
+        load_data <= ram_rdata[word];
+      end
+    end
+  end
+
+  // Each lane has its own copy of the load bus at its pins, because the
+  // lanes sit at the four corners and one register could not be near them all.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ld_valid <= '0;
+    end else begin
+      ld_valid <= load_valid;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_load
+    always_ff @(posedge clk) begin
+      if (load_valid[lane]) begin
+        ld_data[lane] <= load_data;
       end
     end
   end
@@ -321,6 +341,7 @@ module top_context_store
 
     sram_64x256_wrap u_ram (
       .clk        (clk),
+      .rst        (rst),
       .test_mode  (test_mode),
       .bist_sel   (bist_sel),
       .fn_ce      (ram_ce[word]),

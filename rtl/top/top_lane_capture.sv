@@ -1,4 +1,4 @@
-// Pin register for a bus that only the lane named by a one-hot owner drives.
+// Pin registers for a bus that only the lane named by a one-hot owner drives.
 module top_lane_capture
   import dedup_pkg::*;
 #(
@@ -13,14 +13,36 @@ module top_lane_capture
   output logic [WIDTH-1:0]             data
 );
 
-  logic [WIDTH-1:0] merged;
+  logic [LANES-1:0]            pin_valid;
+  logic [LANES-1:0][WIDTH-1:0] pin_data;
+  logic [WIDTH-1:0]            merged;
 
-  // The four buses are merged before the register, which saves three
-  // registers per bit. Only the owner sends while it is selected.
+  // LANE PIN REGISTERS
+  // Each lane's bus is registered at that lane's pins first, because the
+  // lanes sit at the four corners and one register could not be near them all.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_valid <= '0;
+    end else begin
+      pin_valid <= lane_valid & owner;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pin
+    always_ff @(posedge clk) begin
+      if (lane_valid[lane]) begin
+        pin_data[lane] <= lane_data[lane];
+      end
+    end
+  end
+
+  // MERGE
+  // Only the owner sends while it is selected, and the owner stays selected
+  // until its last beat has left this register.
   always_comb begin
     merged = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      merged |= lane_data[lane] & {WIDTH{owner[lane]}};
+      merged |= pin_data[lane] & {WIDTH{pin_valid[lane]}};
     end
   end
 
@@ -28,7 +50,7 @@ module top_lane_capture
     if (rst) begin
       valid <= 1'b0;
     end else begin
-      valid <= |(lane_valid & owner);
+      valid <= |pin_valid;
     end
   end
 
