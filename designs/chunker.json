@@ -4,7 +4,6 @@
     "rtl/common/dedup_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/mbist_march.sv",
-    "rtl/common/sram_select_check.sv",
     "rtl/common/sram_64x28_wrap.sv",
     "rtl/chunker/gear_pkg.sv",
     "rtl/chunker/gear_hash.sv",

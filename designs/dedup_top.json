@@ -6,7 +6,6 @@
     "rtl/common/sync_2ff.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/mbist_march.sv",
-    "rtl/common/sram_select_check.sv",
     "rtl/common/sram_64x28_wrap.sv",
     "rtl/common/sram_256x128_wrap.sv",
     "rtl/common/sram_64x256_wrap.sv",

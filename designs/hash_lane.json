@@ -4,7 +4,6 @@
     "rtl/common/dedup_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/mbist_march.sv",
-    "rtl/common/sram_select_check.sv",
     "rtl/common/sram_256x128_wrap.sv",
     "rtl/hash_lane/lane_first_set.sv",
     "rtl/hash_lane/lane_word_mux.sv",

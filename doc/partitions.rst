@@ -343,14 +343,15 @@ These sit in ``rtl/common`` and are used at every level.
      - ports
      - function
    * - ``sram_64x28_wrap``, ``sram_256x128_wrap``, ``sram_64x256_wrap``
-     - ``clk``, ``rst``, ``test_mode``, ``bist_sel``, ``fn_ce``, ``fn_we``,
+     - ``clk``, ``test_mode``, ``bist_sel``, ``fn_ce``, ``fn_we``,
        ``fn_addr``, ``fn_wdata``, ``bist_ce``, ``bist_we``, ``bist_addr``,
        ``bist_wdata``, ``rdata``
      - one 2-input mux on each SRAM input (``bist_sel``), the macro
        ``u_ram``, a register of the muxed write data, and one 2-input mux on
        the read data (``test_mode`` selects the registered write data).
-       ``rst`` only arms an assertion (``sram_select_check``) that fails when
-       an enable is high within eight cycles of a select change
+       The bench binds an assertion (``sram_select_check``) to each wrapper
+       that fails when an enable is high within eight cycles of a select
+       change
    * - ``mbist_march``
      - parameters ``RAMS``, ``ADDR_BITS``, ``DATA_BITS``, ``READ_LATENCY``;
        ``clk``, ``rst``, ``start``, ``done``, ``fail[RAMS-1:0]``,

@@ -81,6 +81,7 @@ module dedup_tb;
   logic [31:0]  cfg_wdata;
   logic         cfg_ack;
   logic [31:0]  cfg_rdata;
+  logic         test_mode;
   logic [156:0] scan_out;
 
   dedup_top dut (
@@ -103,7 +104,7 @@ module dedup_tb;
     .cfg_wdata     (cfg_wdata),
     .cfg_ack       (cfg_ack),
     .cfg_rdata     (cfg_rdata),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (157'd0),
     .scan_out      (scan_out)
@@ -662,10 +663,46 @@ module dedup_tb;
   endtask
 
   // DESCRIPTOR BACKPRESSURE
+  // Just after reset the first five pages go to lanes 0, 1, 2, 3 and 0, and
+  // every lane queue starts at its first slot. The second descriptor of
+  // context a then waits in lane 0 behind a full output stage while the other
+  // engine there pushes one of context b. If lane 0 sent the store of a
+  // early, the next page of a in lane 3 would be granted and its first
+  // descriptor would leave ahead.
+  localparam int OVERTAKE_HOLD = 6000;   // cycles with desc_ready low
+
+  task automatic run_overtake();
+    int          contexts [$];
+    byte_queue_t first_write;
+    ingest_page  plan [$];
+
+    pick_contexts(contexts, 4, -1);
+    first_write = shaped_write(rng, 2 * PAGE_BYTES, {1023, 2500, PAGE_BYTES + 50});
+    plan.push_back(good_page(contexts[0], page_of(first_write, 0), 1'b0));
+    plan.push_back(good_page(contexts[1], page_of(shaped_write(rng, PAGE_BYTES, {1023}), 0), 1'b0));
+    plan.push_back(good_page(contexts[2], page_of(shaped_write(rng, PAGE_BYTES, {1023}), 0), 1'b0));
+    plan.push_back(good_page(contexts[0], page_of(first_write, 1), 1'b1));
+    plan.push_back(good_page(contexts[3], page_of(shaped_write(rng, PAGE_BYTES, {1023}), 0), 1'b0));
+
+    set_ready(READY_HIGH, 100);
+    fork
+      send_all(plan);
+      begin
+        wait (descriptors_seen == 1);
+        set_ready(READY_LOW, 0);
+        repeat (OVERTAKE_HOLD) @(negedge clk);
+        set_ready(READY_HIGH, 100);
+      end
+    join
+    drain();
+  endtask
+
   task automatic run_backpressure();
     int         contexts [$];
     ingest_page plan [$];
     bit         traffic_done;
+
+    run_overtake();
 
     pick_contexts(contexts, 2, -1);
     plan.push_back(random_good_page(contexts[0], 1'b0));
@@ -735,10 +772,14 @@ module dedup_tb;
     return data;
   endfunction
 
+  localparam int FIXED_WRITES  = 6;
+  localparam int CLOSE_WRITES  = FIXED_WRITES + 8;
+  localparam int FORCED_PAGES  = 6;
+
   task automatic run_close();
-    byte_queue_t writes [6];
-    string       names [6];
-    int          lengths [6][$];
+    byte_queue_t writes [CLOSE_WRITES];
+    string       names [CLOSE_WRITES];
+    int          lengths [CLOSE_WRITES][$];
     int          contexts [$];
     int          no_ends [$];
     ingest_page  plan [$];
@@ -771,22 +812,63 @@ module dedup_tb;
     names[5] = "no content end";
     lengths[5] = {16384, 4096};
 
-    for (int w = 0; w < 6; w++) begin
+    // The first chunk leaves 16383 - k bytes open at the start of page 5, so
+    // the forced end falls on byte k of that page's first beat, where the
+    // chunker compares the length loaded from its state SRAM.
+    for (int k = 0; k < 8; k++) begin
+      writes[FIXED_WRITES + k] = shaped_write(rng, FORCED_PAGES * PAGE_BYTES, {4096 + k});
+      names[FIXED_WRITES + k] = $sformatf("forced end on byte %0d of a page", k);
+      lengths[FIXED_WRITES + k] = {4097 + k, MAX_CHUNK, 4095 - k};
+    end
+
+    for (int w = 0; w < CLOSE_WRITES; w++) begin
       if (!lengths_match(writes[w], lengths[w], names[w])) begin
         fail($sformatf("the crafted data for case '%s' does not give the intended chunks", names[w]));
       end
     end
 
     // Round robin over the writes, one page at a time
-    pick_contexts(contexts, 6, -1);
-    for (int p = 0; p < 5; p++) begin
-      for (int w = 0; w < 6; w++) begin
+    pick_contexts(contexts, CLOSE_WRITES, -1);
+    for (int p = 0; p < FORCED_PAGES; p++) begin
+      for (int w = 0; w < CLOSE_WRITES; w++) begin
         int pages;
         pages = writes[w].size() / PAGE_BYTES;
         if (p < pages) begin
           plan.push_back(good_page(contexts[w], page_of(writes[w], p), p == pages - 1));
         end
       end
+    end
+    send_all(plan);
+
+    // The last forced-end write left 16376 bytes in its context's state
+    // SRAM, which no later load may see.
+    run_isolation(contexts[CLOSE_WRITES - 1]);
+  endtask
+
+  // CONTEXT ISOLATION
+  // Every context opens a write and then closes it in the reverse order, so
+  // each close page loads its state right after another context's close.
+  // The chunk end on byte 100 of that page is only legal with the loaded
+  // length of 2000. The context that closes first opens last, right after
+  // the other 63 have opened, while its SRAM word still holds the stale state.
+  task automatic run_isolation(input int last_context);
+    byte_queue_t data;
+    int          order [$];
+    ingest_page  plan [$];
+
+    data = shaped_write(rng, 2 * PAGE_BYTES, {2095, 4196});
+    if (!lengths_match(data, {2096, 2101, 3995}, "isolation")) begin
+      fail("the crafted data for the isolation case does not give the intended chunks");
+    end
+
+    for (int i = 1; i <= CONTEXTS; i++) begin
+      order.push_back((last_context + i) % CONTEXTS);
+    end
+    foreach (order[i]) begin
+      plan.push_back(good_page(order[i], page_of(data, 0), 1'b0));
+    end
+    for (int i = CONTEXTS - 1; i >= 0; i--) begin
+      plan.push_back(good_page(order[i], page_of(data, 1), 1'b1));
     end
     send_all(plan);
   endtask
@@ -967,6 +1049,39 @@ module dedup_tb;
       end
     join
     valid_gap_percent = 0;
+
+    // The first episode stops the second engine of each lane, whose page
+    // comes later. In the second the first pages drain before desc_ready
+    // falls, so the first engine stops on its next page.
+    reset_with_digests(LANES * 2, 0);
+    reset_with_digests(LANES * 3, LANES * 2);
+
+    closing.delete();
+    closing.push_back(random_good_page(contexts[0], 1'b0));
+    closing.push_back(random_good_page(contexts[0], 1'b1));
+    send_all(closing);
+  endtask
+
+  // RESET WITH DIGESTS WAITING
+  // Constant 0xF1 cuts every 1 KiB. With desc_ready low the lane queues fill
+  // and an engine stops on a finished digest, which the reset must drop.
+  localparam int DIGEST_WAIT = 6000;   // the last page's engine fills its queue
+
+  task automatic reset_with_digests(input int pages, input int ready_pages);
+    int contexts [$];
+
+    pick_contexts(contexts, pages, -1);
+    for (int p = 0; p < pages; p++) begin
+      set_ready(p < ready_pages ? READY_HIGH : READY_LOW, 0);
+      send_page(good_page(contexts[p], constant_page(8'hF1), 1'b0));
+    end
+    repeat (DIGEST_WAIT) @(negedge clk);
+
+    set_core_reset(1'b0);
+    repeat (20) @(negedge clk);
+    set_core_reset(1'b1);
+    set_ready(READY_HIGH, 100);
+    repeat (100) @(negedge clk);
   endtask
 
   // REGISTER PORT RESET IN TRAFFIC
@@ -1005,6 +1120,42 @@ module dedup_tb;
     expect_register(ID_ADDRESS, ID_VALUE, "ID after cfg_rst_n");
   endtask
 
+  // A cfg_rst_n pulse that falls and rises between two cfg_clk edges must
+  // still cut the access in flight, and an acknowledge that was already high
+  // must not come back after it. Each read takes one pulse, a cycle later
+  // each time.
+  localparam int PULSE_DELAYS = 10;   // cfg_clk cycles after the request
+
+  task automatic cfg_reset_pulses();
+    for (int delay = 1; delay <= PULSE_DELAYS; delay++) begin
+      bit done;
+      done = 1'b0;
+      fork
+        begin
+          logic [31:0] ignored;
+          cfg_access(1'b0, ID_ADDRESS, 32'd0, ignored);
+          done = 1'b1;
+        end
+      join_none
+      wait (cfg_req === 1'b1);
+      repeat (delay) @(posedge cfg_clk);
+      #1ps;
+      if (!done) begin
+        #((CFG_PERIOD_PS / 4) * 1ps);
+        cfg_rst_n = 1'b0;
+        #((CFG_PERIOD_PS / 8) * 1ps);
+        cfg_rst_n = 1'b1;
+        #1ps;
+        if (cfg_ack !== 1'b0) begin
+          fail("cfg_ack is high again after a short cfg_rst_n pulse");
+        end
+      end
+      wait (done);
+      repeat (4) @(posedge cfg_clk);
+    end
+    expect_register(ID_ADDRESS, ID_VALUE, "ID after short cfg_rst_n pulses");
+  endtask
+
   task automatic run_reset_cfg();
     int         contexts [$];
     ingest_page plan [$];
@@ -1031,6 +1182,8 @@ module dedup_tb;
         status_expected[INGEST_ERROR] = 1'b0;
         status_unknown[INGEST_ERROR] = 1'b0;
         check_status();
+
+        cfg_reset_pulses();
       end
     join
   endtask
@@ -1139,6 +1292,21 @@ module dedup_tb;
     return good_page(context_id, data, close);
   endfunction
 
+  // Contexts one address bit away from context 1 run two pages of constant
+  // 0xF1, which leave an open length of zero after the first page. One that
+  // reached the faulty word 1 would load a length of 1 and cut a byte early.
+  task automatic run_fault_neighbours();
+    ingest_page plan [$];
+
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < 6; b++) begin
+        plan.push_back(good_page(1 ^ (1 << b), constant_page(8'hF1), p == 1));
+      end
+    end
+    send_all(plan);
+    drain();
+  endtask
+
   task automatic run_mbist();
     logic [21:0] expected;
     int          contexts [$];
@@ -1191,6 +1359,21 @@ module dedup_tb;
     check_status();
     cfg_write(STATUS_ADDRESS, 32'(1 << CHUNK_LOST));
     status_expected[CHUNK_LOST] = 1'b0;
+
+    if (expected != 22'd0) begin
+      run_fault_neighbours();
+    end
+
+    // SCAN BYPASS OF THE READ DATA
+    // With test_mode high every SRAM read returns the write data registered a
+    // cycle earlier, which for a March read is the value that the read
+    // expects. BIST must then pass on all 22 SRAMs, faulty ones included, so
+    // this checks each wrapper's bypass register bit by bit.
+    @(negedge clk);
+    test_mode = 1'b1;
+    run_bist(22'd0, good_pages, 1'b0, march_cycles);
+    @(negedge clk);
+    test_mode = 1'b0;
   endtask
 
   // REGISTERS
@@ -1338,6 +1521,7 @@ module dedup_tb;
     ready_rng = new(seed + 2);
     period_ps = clock_period_ps();
 
+    test_mode = 1'b0;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = 64'd0;
     s_axis_tid = 6'd0;

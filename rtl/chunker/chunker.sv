@@ -130,7 +130,6 @@ module chunker (
 
   sram_64x28_wrap u_hash_ram (
     .clk        (clk),
-    .rst        (reset),
     .test_mode  (test_mode),
     .bist_sel   (bist_sel),
     .fn_ce      (hash_ce),
@@ -146,7 +145,6 @@ module chunker (
 
   sram_64x28_wrap u_length_ram (
     .clk        (clk),
-    .rst        (reset),
     .test_mode  (test_mode),
     .bist_sel   (bist_sel),
     .fn_ce      (length_ce),

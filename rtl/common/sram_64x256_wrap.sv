@@ -1,7 +1,6 @@
 // 256-bit by 64-word SRAM with its BIST input muxes and scan bypass of the read data.
 module sram_64x256_wrap (
   input  logic         clk,
-  input  logic         rst,        // select check only
   input  logic         test_mode,
   input  logic         bist_sel,
   input  logic         fn_ce,
@@ -39,14 +38,6 @@ module sram_64x256_wrap (
     .addr_in (ram_addr),
     .wd_in   (ram_wdata),
     .rd_out  (ram_rdata)
-  );
-
-  sram_select_check u_select_check (
-    .clk      (clk),
-    .rst      (rst),
-    .bist_sel (bist_sel),
-    .fn_ce    (fn_ce),
-    .bist_ce  (bist_ce)
   );
 
   // READ MUX

@@ -205,7 +205,6 @@ module hash_lane
 
     sram_256x128_wrap u_page (
       .clk        (clk),
-      .rst        (rst),
       .test_mode  (test_mode),
       .bist_sel   (bist_sel),
       .fn_ce      (ram_ce[b]),

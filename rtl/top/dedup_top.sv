@@ -147,7 +147,7 @@ module dedup_top
   top_ingest u_ingest (
     .clk           (clk),
     .rst           (core_rst),
-    .port_rst_n    (rst_n),
+    .port_rst_n    (core_rst_n),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
@@ -253,7 +253,7 @@ module dedup_top
   top_desc_out u_desc_out (
     .clk        (clk),
     .rst        (core_rst),
-    .port_rst_n (rst_n),
+    .port_rst_n (core_rst_n),
     .beat_valid (east_valid),
     .beat_data  (east_data),
     .sent       (desc_sent),
@@ -266,7 +266,7 @@ module dedup_top
   top_cfg_port u_cfg_port (
     .cfg_clk     (cfg_clk),
     .rst         (!cfg_port_rst_n),
-    .port_rst_n  (cfg_rst_n),
+    .port_rst_n  (cfg_port_rst_n),
     .cfg_req     (cfg_req),
     .cfg_we      (cfg_we),
     .cfg_addr    (cfg_addr),

@@ -341,7 +341,6 @@ module top_context_store
 
     sram_64x256_wrap u_ram (
       .clk        (clk),
-      .rst        (rst),
       .test_mode  (test_mode),
       .bist_sel   (bist_sel),
       .fn_ce      (ram_ce[word]),

@@ -15,10 +15,11 @@ FLAT_STAGE ?= final
 # %CORNER% stands for SS or FF, as sign-off names its files.
 FLAT_SPEF ?= $(BUILD)/signoff/%LEVEL%/parasitics/%CORNER%.spef
 
-.PHONY: checks check-scan check-reset check-mbist check-flat-timing check-flat-timing-estimated \
+.PHONY: checks check-scan check-reset check-mbist check-select check-select-fault check-flat-timing \
+  check-flat-timing-estimated \
   check-measures check-faults
 
-checks: check-scan check-reset check-mbist check-flat-timing check-measures
+checks: check-scan check-reset check-mbist check-select check-flat-timing check-measures
 
 check-scan:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --build $(BUILD) --work $(CHECK_WORK)/scan \
@@ -48,7 +49,7 @@ check-measures:
 # Each check runs once on a copy of the chunker or the block with a fault put
 # in, and must fail there.
 BROKEN = $(CHECK_WORK)/broken
-check-faults:
+check-faults: check-select-fault
 	$(CHECK_PYTHON) tests/checks/break_netlists.py --build $(BUILD) --out $(BROKEN)
 	! $(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --build $(BROKEN)/scan_crossed --work $(BROKEN)/work/scan \
 	  --stage place --simulator "$(SIM)" chunker
@@ -62,3 +63,17 @@ check-faults:
 	  --stage $(CHECK_STAGE) --spef "$(BROKEN)/stale_parasitics/%LEVEL%/parasitics/%CORNER%.spef" --pnr "$(PNR)"
 	! $(CHECK_PYTHON) $(CHECK_SCRIPTS)/measures.py --build $(BROKEN)/measures_slvt_mux --stage place chunker
 	@echo "check-faults: every check failed on its broken copy"
+
+# BIST SELECT
+# The RTL bench with an assertion bound to each SRAM wrapper: no enable within
+# eight cycles of a select change. The broken copy of the BIST sequencer
+# starts the March as soon as the block is drained.
+check-select:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/select_check.py --work $(CHECK_WORK)/select --simulator "$(SIM)"
+
+check-select-fault:
+	mkdir -p $(BROKEN)/select
+	sed 's/if (drained \&\& quiet == 4.d15) begin/if (drained) begin/' rtl/top/top_bist.sv > $(BROKEN)/select/top_bist.sv
+	! cmp -s rtl/top/top_bist.sv $(BROKEN)/select/top_bist.sv
+	! $(CHECK_PYTHON) $(CHECK_SCRIPTS)/select_check.py --work $(BROKEN)/work/select --simulator "$(SIM)" \
+	  --replace $(BROKEN)/select/top_bist.sv

@@ -1,7 +1,7 @@
 // Checks that no SRAM enable is high within eight cycles of a BIST select change.
 module sram_select_check (
   input logic clk,
-  input logic rst,
+  input logic rst,        // the bench's core reset
   input logic bist_sel,
   input logic fn_ce,
   input logic bist_ce
@@ -19,6 +19,9 @@ module sram_select_check (
   always_ff @(posedge clk) begin
     select_before <= bist_sel;
     reset_seen <= reset_seen || rst;
+    if (rst && !reset_seen) begin
+      $display("select_check armed in %m");
+    end
 
     if (rst) begin
       since_enable <= 4'(QUIET);
