@@ -17,9 +17,9 @@ LEVEL_SETUP = flow/setup.tcl flow/levels/$*.tcl flow/levels/common.tcl flow/leve
   $(wildcard constraints/*.tcl)
 
 .PHONY: all test ci check-floorplan pictures \
-  $(foreach stage,synth floorplan pdn place abstract picture bench early equiv,$(LEVELS:%=$(stage)-%))
+  $(foreach stage,synth floorplan pdn place cts route eco final abstract picture bench early signoff equiv,$(LEVELS:%=$(stage)-%))
 
-all: $(LEVELS:%=place-%) pictures
+all: $(LEVELS:%=final-%) pictures
 
 # SYNTHESIS
 $(LEVELS:%=synth-%): synth-%:
@@ -45,22 +45,50 @@ $(LEVELS:%=place-%): place-%: pdn-%
 	    $(BUILD)/$*/pdn/$*.odb -- \
 	  $(RUN_PNR) flow/place.tcl
 
-# The top places each partition as a block, from the LEF abstract and timing
-# view of its placed layout.
-$(PARTITIONS:%=abstract-%): abstract-%: place-%
-	$(STAGE) --name "abstract $*" --dir $(BUILD)/$*/abstract --outputs $*.lef $*_slow.lib \
-	  --inputs flow/abstract.tcl $(LEVEL_SETUP) $(BUILD)/$*/place/$*.odb -- \
-	  $(RUN_PNR) flow/abstract.tcl
+# CLOCK TREE, ROUTING AND FINAL LAYOUT
+$(LEVELS:%=cts-%): cts-%: place-%
+	$(STAGE) --name "cts $*" --dir $(BUILD)/$*/cts --outputs $*.odb $*.def \
+	  --inputs flow/cts.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/place/$*.odb -- \
+	  $(RUN_PNR) flow/cts.tcl
+
+$(LEVELS:%=route-%): route-%: cts-%
+	$(STAGE) --name "route $*" --dir $(BUILD)/$*/route --outputs $*.odb $*.def \
+	  --inputs flow/route.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/cts/$*.odb -- \
+	  $(RUN_PNR) flow/route.tcl
+
+$(LEVELS:%=eco-%): eco-%: route-%
+	$(STAGE) --name "eco $*" --dir $(BUILD)/$*/eco --outputs $*.odb $*.def \
+	  --inputs flow/eco.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/route/$*.odb -- \
+	  $(RUN_PNR) flow/eco.tcl
+
+# The SRAMs have no layout in the kit and stay empty cells in the GDS.
+$(LEVELS:%=final-%): final-%: eco-%
+	$(STAGE) --name "final $*" --dir $(BUILD)/$*/final --outputs $*.odb $*.def $*.v $*.gds \
+	  --inputs flow/final.tcl scripts/merge_gds.py $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) \
+	    $(BLOCK_LAYOUTS_$*) $(BUILD)/$*/eco/$*.odb -- \
+	  sh -c "$(RUN_PNR) flow/final.tcl && \
+	    klayout -zz -r scripts/merge_gds.py -rd level=$* -rd build=$(BUILD) -rd platform=$(PLATFORM_DIR) \
+	      >> $(BUILD)/$*/final/merge.log"
+
+# The top places each partition as a block, from its LEF abstract and one
+# timing view per corner, each written from the routed layout.
+$(PARTITIONS:%=abstract-%): abstract-%: final-%
+	$(STAGE) --name "abstract $*" --dir $(BUILD)/$*/abstract \
+	  --outputs $*.lef $*_slow.lib $*_typical.lib $*_fast.lib \
+	  --inputs flow/abstract.tcl $(LEVEL_SETUP) $(BUILD)/$*/final/$*.odb -- \
+	  sh -c "for corner in slow typical fast; do \
+	    env CORNER=\$$corner $(RUN_PNR) flow/abstract.tcl > $(BUILD)/$*/abstract/\$$corner.log 2>&1 || exit 1; done"
 
 BLOCK_VIEWS_dedup_top := $(PARTITIONS:%=$(BUILD)/%/abstract)
+BLOCK_LAYOUTS_dedup_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).gds)
 floorplan-dedup_top pdn-dedup_top place-dedup_top: $(PARTITIONS:%=abstract-%)
 
 # PICTURES
 pictures: $(LEVELS:%=picture-%)
 
-$(LEVELS:%=picture-%): picture-%: place-%
+$(LEVELS:%=picture-%): picture-%: final-%
 	$(STAGE) --name "picture $*" --dir $(BUILD)/$*/picture --outputs $*.png \
-	  --inputs scripts/layout_picture.tcl $(BUILD)/$*/place/$*.def $(BLOCK_VIEWS_$*) -- \
+	  --inputs scripts/layout_picture.tcl $(BUILD)/$*/final/$*.def $(BLOCK_VIEWS_$*) -- \
 	  sh -c "env LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	    -threads $(NUM_THREADS) scripts/layout_picture.tcl && \
 	    convert $(BUILD)/$*/picture/$*_full.png -resize 640x -colors 32 PNG8:$(BUILD)/$*/picture/$*.png"
@@ -86,6 +114,9 @@ $(LEVELS:%=equiv-%): equiv-%: place-%
 CHECK_LEVELS ?= $(LEVELS)
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) $(CHECK_LEVELS)
+
+# Own checks of the netlists and the bench, which sign-off does not make
+include scripts/checks/checks.mk
 
 ci test:
 	$(PYTHON) scripts/ci.py

@@ -1,13 +1,32 @@
 set stage abstract
 source flow/setup.tcl
+set corner $::env(CORNER)
 
-read_libraries
-read_db $build/$level/place/$level.odb
-read_constraints
+# One corner a session. With several loaded, every view gets the slow
+# corner's clock-to-output, which hides hold at the top.
+read_libraries $corner
+read_db $build/$level/final/$level.odb
 
-write_abstract_lef -bloat_occupied_layers $stage_dir/$level.lef
+# The views are timed from a copy of the constraints without set_driving_cell,
+# because the model would count the clock port's driver into every arc.
+set sdc_root $stage_dir/sdc_$corner
+file delete -force $sdc_root
+foreach source [concat [glob constraints/*.tcl] [glob constraints/$level/*.sdc]] {
+  set target $sdc_root/[string range $source [string length constraints/] end]
+  file mkdir [file dirname $target]
+  set input [open $source]
+  set lines [lsearch -all -inline -not -regexp [split [read $input] "\n"] {^\s*set_driving_cell\s}]
+  close $input
+  set output [open $target w]
+  puts -nonewline $output [join $lines "\n"]
+  close $output
+}
+set ::clock_tree_built 1
+read_constraints $sdc_root
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
-# The timing view carries placement estimates only. It lets the top place and
-# time its own logic until the routed views replace it.
-estimate_parasitics -placement
-write_timing_model -library_name ${level}_slow -cell_name $level $stage_dir/${level}_slow.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $stage_dir/$level.lef
+}
+write_timing_model -library_name ${level}_$corner -cell_name $level $stage_dir/${level}_$corner.lib
+puts [format "ABSTRACT %s: %s view, mean clock arrival %.1f ps" $level $corner [mean_clock_arrival clk]]

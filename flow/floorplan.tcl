@@ -71,7 +71,8 @@ if {$block_masters eq {}} {
   set side_area [expr {2 * $lane_width * $channel + (2 * $channel + $strip_width) * $die_height}]
   set spine_for_area [expr {($own_area + $chunker_width * $chunker_height - $side_area) / $die_height}]
   set spine_for_macros [expr {$spine_macro_width + 2 * ($macro_halo + $hold_room)}]
-  set spine_width [snap [expr {max($spine_for_area, $spine_for_macros, $chunker_width + 2 * $macro_halo)}] $site_width]
+  set spine_width [snap [expr {max($spine_for_area, $spine_for_macros, $chunker_width + 2 * $macro_halo,
+    $spine_for_routing)}] $site_width]
   set die_width [expr {2 * ($lane_width + $channel) + $spine_width + $strip_width}]
   puts [format "FLOORPLAN %s: spine %.1f um for area, %.1f um for the SRAM pairs, %.3f um taken" \
     $level $spine_for_area $spine_for_macros $spine_width]
@@ -102,6 +103,13 @@ set core [lmap value [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$
 source $platform/openRoad/make_tracks.tcl
 
 # MACROS
+# The router reaches a macro pin only if it lies on a track of its layer, so
+# every macro and partition is placed by the command that moves it onto them.
+proc place_on_tracks {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
 # Each slot gives a vertical line and a side of it. An R0 macro hangs west of
 # its line and an MY macro east of it, so that the pin edges face away from the
 # line into open logic.
@@ -140,11 +148,10 @@ foreach inst $macros slot $macro_slots {
       utl::error FLW 3 "[$inst getName]: SRAM orientation $orient is not R0 or MY"
     }
   }
-  $inst setOrient $orient
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus FIRM
+  place_on_tracks $inst $x $y $orient
   lappend pin_side_boxes $room
-  puts [format "MACRO %s %s at %.3f %.3f %s" [$inst getName] [$master getName] $x $y $orient]
+  puts [format "MACRO %s %s at %.3f %.3f %s" [$inst getName] [$master getName] \
+    [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]] $orient]
 }
 
 # SCAN FLOPS
@@ -158,9 +165,7 @@ if {$block_masters ne {}} {
       utl::error FLW 9 "no partition $name of $master"
     }
     lassign $corners($place) x y
-    $inst setOrient $orient
-    $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus FIRM
+    place_on_tracks $inst $x $y $orient
     lappend macros $inst
     puts [format "PARTITION %s %s at %.3f %.3f %s" $name $master $x $y $orient]
   }
@@ -276,7 +281,27 @@ foreach port [get_ports *] {
     utl::error FLW 8 "port [get_full_name $port] has no side"
   }
 }
-place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer
+
+# Where the core reaches the die edge, the straps of the pin layer run out to
+# it as well. Pins on the north and south edges keep clear of each strap pair.
+set strap_gaps {}
+lassign $core core_x0 core_y0 core_x1 core_y1
+if {$core_y0 == 0.0} {
+  foreach strap $power_straps {
+    lassign $strap layer width spacing pitch offset
+    if {$layer ne $vertical_layer || $width eq "followpins"} {
+      continue
+    }
+    for {set centre [expr {$core_x0 + $offset}]} {$centre < $core_x1} {set centre [expr {$centre + $pitch}]} {
+      set from [expr {max(0.0, $centre - $width / 2 - $pin_strap_clearance)}]
+      set to [expr {min($die_width, $centre + 1.5 * $width + $spacing + $pin_strap_clearance)}]
+      foreach edge {top bottom} {
+        lappend strap_gaps -exclude [format "%s:%.3f-%.3f" $edge $from $to]
+      }
+    }
+  }
+}
+place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer {*}$strap_gaps
 
 # RECORD
 # The outline and the settings that the floorplan check holds to the limits.

@@ -66,8 +66,14 @@ if {[info exists bump_pitch]} {
 add_connects core $power_connects
 
 # SRAM GRIDS
+# The SRAM supply pins are thin M4 bars, so M5 straps cross them densely and
+# each bar carries its current only a short way to a via.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macro_masters \
   -halo [lrepeat 4 $macro_halo]
+foreach strap $macro_power_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid srams -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_connects srams $macro_power_connects
 
 # PARTITION GRIDS

@@ -36,10 +36,22 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# FENCES
+# The fences have held their cells together through global placement. The
+# legalizer keeps every other cell out of a fence, which would leave the
+# buffers of repair and of the tree far from the fenced cells, so they go now.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Synthesis leaves scan_en with one driver for every flop. Case analysis holds
 # it in the func constraints, which would hide it from repair, so it is lifted
-# while the tree is built.
+# while the tree is built. Repair also leaves ports under case analysis without
+# a buffer, so the pin gets its own.
 unset_case_analysis [get_ports scan_en]
+set scan_enable_pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port -net_name scan_en_tree \
+  -location [list [microns [$scan_enable_pin xCenter]] [microns [$scan_enable_pin yCenter]]]
 estimate_parasitics -placement
 repair_design
 read_constraints

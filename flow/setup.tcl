@@ -12,18 +12,29 @@ source flow/levels/$level.tcl
 set cell_groups {AO INVBUF OA SEQ SIMPLE}
 set threshold_flavors {RVT LVT SLVT}
 
-proc read_libraries {} {
-  global platform cell_groups threshold_flavors macro_masters block_masters build
-  foreach flavor $threshold_flavors {
-    foreach group $cell_groups {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib*]
+# A session reads one corner unless it names several, as the clock tree and
+# routing stages do to repair setup at the slow corner and hold at the fast one.
+array set corner_tags {slow SS typical TT fast FF}
+
+proc read_libraries {{corners slow}} {
+  global platform cell_groups threshold_flavors macro_masters block_masters build corner_tags
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set tag $corner_tags($corner)
+    foreach flavor $threshold_flavors {
+      foreach group $cell_groups {
+        read_liberty {*}$option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_*.lib*]
+      }
     }
-  }
-  foreach macro $macro_masters {
-    read_liberty $platform/lib/NLDM/$macro.lib
-  }
-  foreach block $block_masters {
-    read_liberty $build/$block/abstract/${block}_slow.lib
+    foreach macro $macro_masters {
+      read_liberty {*}$option $platform/lib/NLDM/$macro.lib
+    }
+    foreach block $block_masters {
+      read_liberty {*}$option $build/$block/abstract/${block}_$corner.lib
+    }
   }
   set_dont_use $::barred_cells
 }
@@ -46,9 +57,19 @@ proc read_physical {} {
 # CONSTRAINTS
 # The flow times the func mode only. A constraint that matches nothing ends the
 # stage, because it would leave paths untimed without a word at sign-off.
-proc read_constraints {} {
+# Once the tree is built, the port budgets are read again against the mean
+# clock arrival. The earlier delays are removed first, because the SDC adds its
+# delays and the old ones, counted from the ideal edge, would stay beside them.
+proc read_constraints {{root constraints}} {
   global level
-  set sdc constraints/$level/func.sdc
+  set sdc $root/$level/func.sdc
+  if {[info exists ::clock_tree_built] && [llength [all_clocks]] > 0} {
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      unset_input_delay -clock $name [all_inputs]
+      unset_output_delay -clock $name [all_outputs]
+    }
+  }
   utl::teeStringBegin
   read_sdc $sdc
   set messages [utl::teeStringEnd]
@@ -91,3 +112,40 @@ proc dbu {value} {
 # Repair may use SLVT, but placement and buffering start from RVT and LVT.
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* SDF*}
 set slvt_cells {*_ASAP7_75t_SL}
+
+# ROUTER CHECK
+proc router_violations {} {
+  utl::teeStringBegin
+  detailed_route -check_only
+  set messages [utl::teeStringEnd]
+  if {![regexp {Number of violations = ([0-9]+)} $messages -> count]} {
+    utl::error FLW 61 "the router's check gave no count"
+  }
+  return $count
+}
+
+# SCAN ENABLE
+# Repair runs on the func constraints with scan_en free, so that shift paths
+# get hold repair. The pin keeps the scan mode's early arrival for its own hold
+# checks, at the mean clock arrival as there.
+proc free_scan_enable {} {
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  foreach clock [all_clocks] {
+    if {[get_name $clock] eq "clk"} {
+      set_input_delay -min 0 {*}[at_mean_arrival clk] $scan_enable
+    }
+  }
+}
+
+# STAGES AFTER THE TREE
+# Both corners, port budgets against the built tree, scan_en free for repair.
+proc open_after_tree {previous} {
+  global build level signal_layers clock_layers
+  read_libraries {slow fast}
+  read_db $build/$level/$previous/$level.odb
+  set ::clock_tree_built 1
+  read_constraints
+  free_scan_enable
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}

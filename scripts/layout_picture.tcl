@@ -14,7 +14,7 @@ if {$level eq "dedup_top"} {
     read_lef $build/$partition/abstract/$partition.lef
   }
 }
-read_def $build/$level/place/$level.def
+read_def $build/$level/final/$level.def
 
 # Standard cells are drawn only where a pixel is smaller than about a cell, so
 # the image is taken at 0.1 um a pixel and scaled down afterwards. Supply

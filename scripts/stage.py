@@ -21,10 +21,17 @@ def input_files(paths):
 
 
 # A stage is skipped when this key matches the one stored beside its outputs
-# and all of them exist. Dates are never looked at.
+# and all of them exist. Dates are never looked at, and neither is the thread
+# count, which leaves the results as they are.
 def stage_key(command, paths):
+    words = []
+    for word in command:
+        if words[-1:] == ["-threads"]:
+            words[-1] = None
+        else:
+            words.append(word)
     digest = hashlib.sha256()
-    digest.update("\0".join(command).encode())
+    digest.update("\0".join(word for word in words if word is not None).encode())
     for path in input_files(paths):
         digest.update(b"\0" + path.encode() + b"\0")
         with open(path, "rb") as stream:
@@ -62,7 +69,8 @@ def main():
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             log.write(line)
-            if line.startswith(("FLOORPLAN", "MACRO", "PARTITION", "SCAN", "PDN", "PLACE", "[ERROR", "Error")):
+            if line.startswith(("FLOORPLAN", "MACRO", "PARTITION", "SCAN", "PDN", "PLACE", "CTS", "ROUTE", "ECO", "FINAL",
+                               "ABSTRACT", "[ERROR", "Error")):
                 sys.stdout.write(line)
         status = process.wait()
     seconds = time.time() - start

@@ -4,6 +4,7 @@ source flow/levels/common.tcl
 set core_margin 0.0
 set channel 12.0          ;# widest channel between partitions
 set strip_width 10.0      ;# east strip for the descriptor output stage
+set spine_for_routing 120.0
 
 # PARTITIONS
 # Each lane is mirrored so that its west (bus) edge faces the spine.
@@ -63,3 +64,14 @@ set scan_chains {clk {136 155} cfg_clk {156 156}}
 
 # PLACEMENT
 set place_density 0.55
+
+# CLOCK TREE
+set padded_clocks {cfg_clk clk}
+set insertion_tolerance 10.0
+set insertion_buffer BUFx4_ASAP7_75t_L
+
+# ROUTING LIMITS
+# The worst ends on global routes are the SRAM inputs behind the BIST select
+# tree, which the func constraints time at the core period. The ECO stage
+# repairs them on extracted wires, so detailed routing starts further out.
+set route_slack_floor -80.0
