@@ -16,7 +16,7 @@ RUN_PNR = env LEVEL=$* $(PNR) -exit -no_init -threads $(NUM_THREADS)
 LEVEL_SETUP = flow/setup.tcl flow/levels/$*.tcl flow/levels/common.tcl flow/levels/partition.tcl constraints/$* \
   $(wildcard constraints/*.tcl)
 
-.PHONY: all test ci check-floorplan pictures \
+.PHONY: all test ci check-floorplan pictures power-sources handoff \
   $(foreach stage,synth floorplan pdn place cts route eco final abstract picture bench early signoff equiv,$(LEVELS:%=$(stage)-%))
 
 all: $(LEVELS:%=final-%) pictures
@@ -63,7 +63,7 @@ $(LEVELS:%=eco-%): eco-%: route-%
 
 # The SRAMs have no layout in the kit and stay empty cells in the GDS.
 $(LEVELS:%=final-%): final-%: eco-%
-	$(STAGE) --name "final $*" --dir $(BUILD)/$*/final --outputs $*.odb $*.def $*.v $*.gds \
+	$(STAGE) --name "final $*" --dir $(BUILD)/$*/final --outputs $*.odb $*.def $*.v $*.spef $*.gds \
 	  --inputs flow/final.tcl scripts/merge_gds.py $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) \
 	    $(BLOCK_LAYOUTS_$*) $(BUILD)/$*/eco/$*.odb -- \
 	  sh -c "$(RUN_PNR) flow/final.tcl && \
@@ -83,6 +83,28 @@ BLOCK_VIEWS_dedup_top := $(PARTITIONS:%=$(BUILD)/%/abstract)
 BLOCK_LAYOUTS_dedup_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).gds)
 floorplan-dedup_top pdn-dedup_top place-dedup_top: $(PARTITIONS:%=abstract-%)
 
+# The top's bumps, as the power grid stage lays them out, are the sign-off's
+# supply sources.
+power-sources: pdn-dedup_top
+	$(PYTHON) scripts/power_sources.py $(BUILD)/dedup_top/pdn/bumps.tsv signoff/dedup_top.toml
+
+# HAND-OFF VIEWS
+# Each level's GDS, netlist, parasitics and constraints by mode, and each
+# partition's abstract with its timing views.
+handoff: $(LEVELS:%=final-%) $(PARTITIONS:%=abstract-%)
+	rm -rf $(BUILD)/handoff
+	for level in $(LEVELS); do \
+	  mkdir -p $(BUILD)/handoff/$$level/sdc/$$level && \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
+	    $(BUILD)/$$level/final/$$level.def $(BUILD)/handoff/$$level/ && \
+	  cp constraints/*.tcl $(BUILD)/handoff/$$level/sdc/ && \
+	  cp constraints/$$level/*.sdc $(BUILD)/handoff/$$level/sdc/$$level/ || exit 1; \
+	done
+	for partition in $(PARTITIONS); do \
+	  cp $(BUILD)/$$partition/abstract/$$partition.lef $(BUILD)/$$partition/abstract/$$partition*.lib \
+	    $(BUILD)/handoff/$$partition/ || exit 1; \
+	done
+
 # PICTURES
 pictures: $(LEVELS:%=picture-%)
 
@@ -95,7 +117,7 @@ $(LEVELS:%=picture-%): picture-%: final-%
 
 # CHECKS
 $(LEVELS:%=bench-%): bench-%:
-	signoff run -j $(NUM_THREADS) signoff/$*.toml --only lock,design,bench
+	signoff run -j $(NUM_THREADS) signoff/$*.toml --only lock,design,bench,coverage,mutants
 
 # The early run judges the placed layout of the levels that CI places, and the
 # synthesized netlist of the others.

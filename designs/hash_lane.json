@@ -69,7 +69,7 @@
       "+test=malformed",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=mbist +sram_fault=u_chunker.u_length_ram,u_lane2,u_context_store",
+      "+test=mbist +sram_fault=u_length_ram,u_lane2,u_context_store",
       "+test=mbist",
       "+test=registers",
       "+test=random +seed=1",

@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and read only the requirements and the plan. They worked concrete cases
 through it by hand and recomputed its budgets. A second review of the plan
 added R2-1 to R2-4. Every finding came with a failing case, and the plan was
-changed as the table says before the specification was written.
+changed as the table says before the specification was written. Faults that
+later work found are added as L-1 onwards.
 
 The status column says how far the covering test or run has got:
 
@@ -202,9 +203,24 @@ The status column says how far the covering test or run has got:
        the first March write would be wrong.
      - Every SRAM enable is low for eight cycles before and after each
        select change, so the 4 ns scan timing bounds the path.
-     - An assertion in every SRAM wrapper fails on an enable within eight
-       cycles of a select change. It failed in the ``mbist`` run, because
-       the last context store of the drain was written six cycles before the
-       select rose, and the top now starts BIST only after fifteen drained
-       cycles. Scan-mode timing.
-     - assertion failed once and passes since the fix, scan timing not run
+     - An assertion that the bench binds to every SRAM wrapper (``make
+       check-select``) fails on an enable within eight cycles of a select
+       change. It failed in the ``mbist`` run, because the last context
+       store of the drain was written six cycles before the select rose, and
+       the top now starts BIST only after fifteen drained cycles. A copy of
+       the sequencer without that wait fails it again
+       (``check-select-fault``). Scan-mode timing.
+     - assertion failed once and passes since the fix, scan timing in the
+       sign-off runs
+   * - L-1
+     - minor
+     - A ``cfg_rst_n`` pulse shorter than a ``cfg_clk`` cycle, in the cycle
+       in which ``cfg_ack`` is high, lowers ``cfg_ack`` only while the pin
+       is low. The acknowledge flop is cleared at the next edge, so
+       ``cfg_ack`` rises again after the pulse for the rest of the cycle.
+       ``s_axis_tready`` and ``desc_valid`` were gated the same way.
+     - The three handshake outputs are gated by the reset synchronizers'
+       outputs, which fall with the pin and rise two edges after it.
+     - Testbench ``reset_cfg`` (a short pulse at every cycle of an access,
+       the acknowledge cycle included). It fails on the old gating.
+     - testbench failed on the old gating and passes on the RTL

@@ -23,7 +23,7 @@ foreach source [concat [glob constraints/*.tcl] [glob constraints/$level/*.sdc]]
 }
 set ::clock_tree_built 1
 read_constraints $sdc_root
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_layout
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/$level.lef

@@ -148,6 +148,26 @@ if {[info exists padded_clocks]} {
       $level $step $clock $latency $target $reference]
   }
 }
+
+# CROSSING DELAY
+# Repair works against the func constraints, which leave the register port's
+# crossings without a hold check, but scan mode runs cfg_clk in phase with
+# clk. Delay cells in front of each synchronizer's first flop give those
+# paths their hold margin there, and the func bound of one period is far off.
+if {[info exists crossing_delay_pins]} {
+  set step 0
+  foreach pin [get_pins $crossing_delay_pins] {
+    for {set cell 0} {$cell < $crossing_delay_cells} {incr cell} {
+      set buffer [insert_buffer -load_pins $pin -buffer_cell $crossing_delay_cell \
+        -buffer_name crossing_delay_$step -net_name crossing_delay_net_$step]
+      set_dont_touch $buffer
+      incr step
+    }
+  }
+  detailed_placement
+  puts [format "CTS %s: %d delay cells in front of %d synchronizer inputs" $level $step \
+    [llength [get_pins $crossing_delay_pins]]]
+}
 report_clock_latency
 report_clock_skew
 
@@ -157,7 +177,7 @@ read_constraints
 free_scan_enable
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -19,7 +19,8 @@ write_def $stage_dir/$level.def
 write_verilog $stage_dir/$level.v
 
 # RECORD
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_layout
+write_spef $stage_dir/$level.spef
 set cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {

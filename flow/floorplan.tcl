@@ -80,6 +80,12 @@ if {$block_masters eq {}} {
     $level $die_width $die_height $lane_width $lane_height $chunker_width $chunker_height]
 
   set core [list 0 0 $die_width $die_height]
+
+  # The chunker's M5 straps continue the top's, so that its south pins, which
+  # keep clear of its own straps, also keep clear of the top's in the channel.
+  set strap_pitch [lindex [lsearch -inline -index 0 $power_straps M5] 3]
+  set chunker_x [expr {$lane_width + $channel + ($spine_width - $chunker_width) / 2}]
+  set chunker_x [expr {round(($chunker_x + $partition_core_margin) / $strap_pitch) * $strap_pitch - $partition_core_margin}]
   set spine_x0 [expr {$lane_width + $channel}]
   set spine_x1 [expr {$spine_x0 + $spine_width}]
   set east_x1 [expr {$die_width - $strip_width}]
@@ -92,8 +98,7 @@ if {$block_masters eq {}} {
     NE [list [expr {$east_x1 - $lane_width}] $north_y] \
     SW [list 0 0] \
     SE [list [expr {$east_x1 - $lane_width}] 0] \
-    C [list [expr {$spine_x0 + [snap [expr {($spine_width - $chunker_width) / 2}] $site_width]}] \
-           [snap [expr {($die_height - $chunker_height) / 2}] $row_height]]]
+    C [list $chunker_x [snap [expr {($die_height - $chunker_height) / 2}] $row_height]]]
 }
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -282,22 +287,21 @@ foreach port [get_ports *] {
   }
 }
 
-# Where the core reaches the die edge, the straps of the pin layer run out to
-# it as well. Pins on the north and south edges keep clear of each strap pair.
+# Pins on the north and south edges keep clear of each strap pair of the pin
+# layer. At the top the straps run out to the die edge, and the chunker's
+# straps line up with the top's, which end at its edge in the channel.
 set strap_gaps {}
 lassign $core core_x0 core_y0 core_x1 core_y1
-if {$core_y0 == 0.0} {
-  foreach strap $power_straps {
-    lassign $strap layer width spacing pitch offset
-    if {$layer ne $vertical_layer || $width eq "followpins"} {
-      continue
-    }
-    for {set centre [expr {$core_x0 + $offset}]} {$centre < $core_x1} {set centre [expr {$centre + $pitch}]} {
-      set from [expr {max(0.0, $centre - $width / 2 - $pin_strap_clearance)}]
-      set to [expr {min($die_width, $centre + 1.5 * $width + $spacing + $pin_strap_clearance)}]
-      foreach edge {top bottom} {
-        lappend strap_gaps -exclude [format "%s:%.3f-%.3f" $edge $from $to]
-      }
+foreach strap $power_straps {
+  lassign $strap layer width spacing pitch offset
+  if {$layer ne $vertical_layer || $width eq "followpins"} {
+    continue
+  }
+  for {set centre [expr {$core_x0 + $offset}]} {$centre < $core_x1} {set centre [expr {$centre + $pitch}]} {
+    set from [expr {max(0.0, $centre - $width / 2 - $pin_strap_clearance)}]
+    set to [expr {min($die_width, $centre + 1.5 * $width + $spacing + $pin_strap_clearance)}]
+    foreach edge {top bottom} {
+      lappend strap_gaps -exclude [format "%s:%.3f-%.3f" $edge $from $to]
     }
   }
 }

@@ -44,6 +44,19 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# PORT BUFFERS
+# At the top every data port gets a buffer at its pin, since some inputs reach
+# only a synchronizer or a reset pin, which repair leaves unbuffered. Clock
+# ports are left to the tree, and test_mode, under case analysis, which the
+# command skips, gets its own. The partitions' ports keep their budgets to the
+# pin flops, and repair buffers them.
+if {$block_masters ne {}} {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  set test_mode_pin [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+  insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_port -net_name test_mode_tree \
+    -location [list [microns [$test_mode_pin xCenter]] [microns [$test_mode_pin yCenter]]]
+}
+
 # Synthesis leaves scan_en with one driver for every flop. Case analysis holds
 # it in the func constraints, which would hide it from repair, so it is lifted
 # while the tree is built. Repair also leaves ports under case analysis without
@@ -53,7 +66,7 @@ set scan_enable_pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port -net_name scan_en_tree \
   -location [list [microns [$scan_enable_pin xCenter]] [microns [$scan_enable_pin yCenter]]]
 estimate_parasitics -placement
-repair_design
+repair_electrical
 read_constraints
 
 # REPAIR AND LEGALIZATION

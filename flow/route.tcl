@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -47,7 +47,7 @@ write_db $stage_dir/$level.odb
 write_def $stage_dir/$level.def
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_layout
 report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -violators

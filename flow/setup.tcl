@@ -79,6 +79,21 @@ proc read_constraints {{root constraints}} {
   source $::platform/setRC.tcl
 }
 
+# EXTRACTION
+# The technology LEF gives the cut layers no resistance, so extraction would
+# take every via as free, which made long port paths look about 10 ps faster
+# than sign-off saw them. The cut layers get the platform's via values first.
+proc extract_layout {} {
+  set stream [open $::platform/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  set tech [ord::get_db_tech]
+  foreach {line layer kilohms} [regexp -all -inline {set_layer_rc -via (\w+) -resistance (\S+)} $text] {
+    [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+}
+
 # SUPPLY CHECK
 # Every cell and macro must have both supplies on a net, and each net must
 # reach all of them through the grid.
@@ -136,6 +151,25 @@ proc free_scan_enable {} {
       set_input_delay -min 0 {*}[at_mean_arrival clk] $scan_enable
     }
   }
+}
+
+# ELECTRICAL REPAIR
+# A net under case analysis gets no slew in timing, so the test_mode tree
+# would keep the slow edges that sign-off measures. It is repaired with the
+# pin free and held at 0 again for timing.
+proc repair_electrical {} {
+  set test_mode [get_ports test_mode]
+  unset_case_analysis $test_mode
+  repair_design
+  set_case_analysis 0 $test_mode
+}
+
+proc electrical_violations {} {
+  set test_mode [get_ports test_mode]
+  unset_case_analysis $test_mode
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 $test_mode
+  return $count
 }
 
 # STAGES AFTER THE TREE

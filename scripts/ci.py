@@ -9,8 +9,10 @@ LEVELS = ["chunker", "hash_lane", "dedup_top"]
 # The flow runs through placement of hash_lane only. The other levels are held
 # to their constraints on the synthesized netlist.
 STEPS = (
-    [(f"lock, design and bench of {level}", [f"bench-{level}"]) for level in LEVELS]
-    + [("flow of hash_lane through placement", ["place-hash_lane"]),
+    [(f"lock, design, bench, coverage and mutants of {level}", [f"bench-{level}"]) for level in LEVELS]
+    + [("BIST select assertion on the RTL bench", ["check-select"]),
+       ("BIST select assertion on a broken sequencer", ["check-select-fault"]),
+       ("flow of hash_lane through placement", ["place-hash_lane"]),
        ("equivalence of hash_lane", ["equiv-hash_lane"])]
     + [(f"early sign-off of {level}", [f"early-{level}"]) for level in LEVELS]
     + [("floorplan and scan check of hash_lane", ["check-floorplan", "CHECK_LEVELS=hash_lane"])]

@@ -83,3 +83,33 @@ reason = "the register port's request and answer are levels, each held until the
 scheme = "qualified"
 from = ["u_cfg_port.cross_we*", "u_cfg_port.cross_addr*", "u_cfg_port.cross_wdata*", "u_regs.cross_rdata*"]
 reason = "the access fields and the read data are held from before the request or answer rises until the other side has seen it"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[1]", "cfg_wdata[2]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "only bit 0 of CONTROL and bits 3 and 4 of STATUS can be written; every other bit of a write is ignored, as the register map states"
+
+# POWER
+# Written by scripts/power_sources.py from the power grid stage's bumps.tsv
+# (make power-sources). One feed point at each bump, on the M9 strap under
+# its column; the columns alternate VDD and VSS.
+[power]
+sources.VDD = [
+  ["M9", 27.764, 25.820], ["M9", 27.764, 75.820], ["M9", 27.764, 125.820], ["M9", 27.764, 175.820],
+  ["M9", 27.764, 225.820], ["M9", 127.764, 25.820], ["M9", 127.764, 75.820], ["M9", 127.764, 125.820],
+  ["M9", 127.764, 175.820], ["M9", 127.764, 225.820], ["M9", 227.764, 25.820], ["M9", 227.764, 75.820],
+  ["M9", 227.764, 125.820], ["M9", 227.764, 175.820], ["M9", 227.764, 225.820], ["M9", 327.764, 25.820],
+  ["M9", 327.764, 75.820], ["M9", 327.764, 125.820], ["M9", 327.764, 175.820], ["M9", 327.764, 225.820],
+  ["M9", 427.764, 25.820], ["M9", 427.764, 75.820], ["M9", 427.764, 125.820], ["M9", 427.764, 175.820],
+  ["M9", 427.764, 225.820],
+]
+sources.VSS = [
+  ["M9", 77.764, 25.820], ["M9", 77.764, 75.820], ["M9", 77.764, 125.820], ["M9", 77.764, 175.820],
+  ["M9", 77.764, 225.820], ["M9", 177.764, 25.820], ["M9", 177.764, 75.820], ["M9", 177.764, 125.820],
+  ["M9", 177.764, 175.820], ["M9", 177.764, 225.820], ["M9", 277.764, 25.820], ["M9", 277.764, 75.820],
+  ["M9", 277.764, 125.820], ["M9", 277.764, 175.820], ["M9", 277.764, 225.820], ["M9", 377.764, 25.820],
+  ["M9", 377.764, 75.820], ["M9", 377.764, 125.820], ["M9", 377.764, 175.820], ["M9", 377.764, 225.820],
+  ["M9", 477.764, 25.820], ["M9", 477.764, 75.820], ["M9", 477.764, 125.820], ["M9", 477.764, 175.820],
+  ["M9", 477.764, 225.820],
+]

@@ -5,6 +5,7 @@ set core_margin 0.0
 set channel 12.0          ;# widest channel between partitions
 set strip_width 10.0      ;# east strip for the descriptor output stage
 set spine_for_routing 120.0
+set partition_core_margin 1.08   ;# the partitions' own core_margin
 
 # PARTITIONS
 # Each lane is mirrored so that its west (bus) edge faces the spine.
@@ -67,6 +68,9 @@ set place_density 0.55
 
 # CLOCK TREE
 set padded_clocks {cfg_clk clk}
+set crossing_delay_pins {u_regs.u_req_sync.meta*/D u_cfg_port.u_done_sync.meta*/D}
+set crossing_delay_cells 3
+set crossing_delay_cell BUFx2_ASAP7_75t_R
 set insertion_tolerance 10.0
 set insertion_buffer BUFx4_ASAP7_75t_L
 

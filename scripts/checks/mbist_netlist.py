@@ -18,8 +18,8 @@ PARALLEL_LIMIT = 2 * (10 * 256 + 16)
 # 22 bits of BIST_RESULT.
 RUNS = {
     "clean": "",
-    "faults_a": "u_chunker.u_length_ram,u_lane2,u_context_store",
-    "faults_b": "u_chunker.u_hash_ram,u_lane0,u_lane1,u_lane3",
+    "faults_a": "u_length_ram,u_lane2,u_context_store",
+    "faults_b": "u_hash_ram,u_lane0,u_lane1,u_lane3",
 }
 
 

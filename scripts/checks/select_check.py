@@ -10,7 +10,7 @@ from simulation import cell_models, model_files, report, rtl_files, simulate, si
 BIND_FILES = ["tb/sram_select_check.sv", "tb/sram_select_bind.sv"]
 RUNS = {
     "mbist": ["+test=mbist"],
-    "mbist_fault": ["+test=mbist", "+sram_fault=u_chunker.u_length_ram,u_lane2,u_context_store"],
+    "mbist_fault": ["+test=mbist", "+sram_fault=u_length_ram,u_lane2,u_context_store"],
     "random": ["+test=random", "+seed=1"],
     "reset_core": ["+test=reset_core"],
 }
