@@ -590,6 +590,47 @@ share is set by the lanes' shape and not by its cell count.
 The outline follows from the first synthesis's cell area and becomes a limit
 at RTL freeze.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``ce1afca``. From then on an RTL change needs a
+reason from a report, a review or a failing test. The synthesized cell areas
+of that RTL set each partition's core at 52% utilization, with SRAMs and
+cells counted together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (um\ :sup:`2`)
+     - SRAMs (um\ :sup:`2`)
+     - core at 52% (um\ :sup:`2`)
+     - die, width x height (um)
+   * - ``chunker``
+     - 1,321.0
+     - 175.6
+     - 2,878
+     - 55.728 x 55.890
+   * - ``hash_lane``
+     - 5,009.1
+     - 5,617.9
+     - 20,437
+     - 175.770 x 119.880
+   * - ``dedup_top``
+     - 3,385.4
+     - 6,224.4
+     - set by the partitions
+     - 505.528 x 251.640
+
+The engines came out about twice the planned size, so the lane needs about
+20,400 um\ :sup:`2` instead of 17,570. The lane is made 119.88 um tall, so
+that with a 120 um spine the die stays twice as wide as it is tall
+(505.5 / 251.6 = 2.01). The spine is wider than the 90 um planned because the
+four lanes' context buses have only the corridors beside ``u_chunker`` and M7
+above it (see the run record "Top routing and the spine width"). ``u_chunker`` stands on the
+top's M5 strap pitch, so its south pins keep clear of the top's straps in the
+channel below it.
+
 Placement
 ~~~~~~~~~
 
