@@ -617,7 +617,7 @@ cells counted together.
      - 20,437
      - 175.770 x 119.880
    * - ``dedup_top``
-     - 3,385.4
+     - 3,386.4
      - 6,224.4
      - set by the partitions
      - 505.528 x 251.640

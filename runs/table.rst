@@ -44,3 +44,33 @@ Runs
      - not run
      - 25,173
      - 9,649
+   * - partition_closure
+     - chunker
+     - final
+     - +34.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 12,686
+     - 1,616
+   * - partition_closure
+     - hash_lane
+     - final
+     - +23.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 41,723
+     - 11,860
+   * - top_congestion
+     - dedup_top
+     - final
+     - +5.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 52,991
+     - 12,632
