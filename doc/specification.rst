@@ -620,12 +620,12 @@ cells counted together.
      - 3,386.4
      - 6,224.4
      - set by the partitions
-     - 505.528 x 251.640
+     - 505.328 x 251.640
 
 The engines came out about twice the planned size, so the lane needs about
 20,400 um\ :sup:`2` instead of 17,570. The lane is made 119.88 um tall, so
 that with a 120 um spine the die stays twice as wide as it is tall
-(505.5 / 251.6 = 2.01). The spine is wider than the 90 um planned because the
+(505.3 / 251.6 = 2.01). The spine is wider than the 90 um planned because the
 four lanes' context buses have only the corridors beside ``u_chunker`` and M7
 above it (see the run record "Top routing and the spine width"). ``u_chunker`` stands on the
 top's M5 strap pitch, so its south pins keep clear of the top's straps in the

@@ -96,20 +96,20 @@ reason = "only bit 0 of CONTROL and bits 3 and 4 of STATUS can be written; every
 # its column; the columns alternate VDD and VSS.
 [power]
 sources.VDD = [
-  ["M9", 27.764, 25.820], ["M9", 27.764, 75.820], ["M9", 27.764, 125.820], ["M9", 27.764, 175.820],
-  ["M9", 27.764, 225.820], ["M9", 127.764, 25.820], ["M9", 127.764, 75.820], ["M9", 127.764, 125.820],
-  ["M9", 127.764, 175.820], ["M9", 127.764, 225.820], ["M9", 227.764, 25.820], ["M9", 227.764, 75.820],
-  ["M9", 227.764, 125.820], ["M9", 227.764, 175.820], ["M9", 227.764, 225.820], ["M9", 327.764, 25.820],
-  ["M9", 327.764, 75.820], ["M9", 327.764, 125.820], ["M9", 327.764, 175.820], ["M9", 327.764, 225.820],
-  ["M9", 427.764, 25.820], ["M9", 427.764, 75.820], ["M9", 427.764, 125.820], ["M9", 427.764, 175.820],
-  ["M9", 427.764, 225.820],
+  ["M9", 27.664, 25.820], ["M9", 27.664, 75.820], ["M9", 27.664, 125.820], ["M9", 27.664, 175.820],
+  ["M9", 27.664, 225.820], ["M9", 127.664, 25.820], ["M9", 127.664, 75.820], ["M9", 127.664, 125.820],
+  ["M9", 127.664, 175.820], ["M9", 127.664, 225.820], ["M9", 227.664, 25.820], ["M9", 227.664, 75.820],
+  ["M9", 227.664, 125.820], ["M9", 227.664, 175.820], ["M9", 227.664, 225.820], ["M9", 327.664, 25.820],
+  ["M9", 327.664, 75.820], ["M9", 327.664, 125.820], ["M9", 327.664, 175.820], ["M9", 327.664, 225.820],
+  ["M9", 427.664, 25.820], ["M9", 427.664, 75.820], ["M9", 427.664, 125.820], ["M9", 427.664, 175.820],
+  ["M9", 427.664, 225.820],
 ]
 sources.VSS = [
-  ["M9", 77.764, 25.820], ["M9", 77.764, 75.820], ["M9", 77.764, 125.820], ["M9", 77.764, 175.820],
-  ["M9", 77.764, 225.820], ["M9", 177.764, 25.820], ["M9", 177.764, 75.820], ["M9", 177.764, 125.820],
-  ["M9", 177.764, 175.820], ["M9", 177.764, 225.820], ["M9", 277.764, 25.820], ["M9", 277.764, 75.820],
-  ["M9", 277.764, 125.820], ["M9", 277.764, 175.820], ["M9", 277.764, 225.820], ["M9", 377.764, 25.820],
-  ["M9", 377.764, 75.820], ["M9", 377.764, 125.820], ["M9", 377.764, 175.820], ["M9", 377.764, 225.820],
-  ["M9", 477.764, 25.820], ["M9", 477.764, 75.820], ["M9", 477.764, 125.820], ["M9", 477.764, 175.820],
-  ["M9", 477.764, 225.820],
+  ["M9", 77.664, 25.820], ["M9", 77.664, 75.820], ["M9", 77.664, 125.820], ["M9", 77.664, 175.820],
+  ["M9", 77.664, 225.820], ["M9", 177.664, 25.820], ["M9", 177.664, 75.820], ["M9", 177.664, 125.820],
+  ["M9", 177.664, 175.820], ["M9", 177.664, 225.820], ["M9", 277.664, 25.820], ["M9", 277.664, 75.820],
+  ["M9", 277.664, 125.820], ["M9", 277.664, 175.820], ["M9", 277.664, 225.820], ["M9", 377.664, 25.820],
+  ["M9", 377.664, 75.820], ["M9", 377.664, 125.820], ["M9", 377.664, 175.820], ["M9", 377.664, 225.820],
+  ["M9", 477.664, 25.820], ["M9", 477.664, 75.820], ["M9", 477.664, 125.820], ["M9", 477.664, 175.820],
+  ["M9", 477.664, 225.820],
 ]

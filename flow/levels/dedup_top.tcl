@@ -2,7 +2,7 @@ source flow/levels/common.tcl
 
 # FLOORPLAN
 set core_margin 0.0
-set channel 12.0          ;# widest channel between partitions
+set channel 11.9          ;# widest channel between partitions, less the lanes' snap to the tracks
 set strip_width 10.0      ;# east strip for the descriptor output stage
 set spine_for_routing 120.0
 set partition_core_margin 1.08   ;# the partitions' own core_margin
