@@ -143,8 +143,17 @@ module dedup_top
 
   // The pin term holds the handshake outputs low from the moment a reset is
   // asserted, before the synchronizer's clear has acted in simulation.
-  assign core_gate_n = core_rst_n && rst_n;
-  assign cfg_gate_n = cfg_port_rst_n && cfg_rst_n;
+  reset_gate u_core_gate (
+    .pin_rst_n  (rst_n),
+    .sync_rst_n (core_rst_n),
+    .enable     (core_gate_n)
+  );
+
+  reset_gate u_cfg_gate (
+    .pin_rst_n  (cfg_rst_n),
+    .sync_rst_n (cfg_port_rst_n),
+    .enable     (cfg_gate_n)
+  );
 
   always_ff @(posedge clk) begin
     partition_rst_n <= core_rst_n;
