@@ -1,6 +1,6 @@
 -include tools/tools.mk
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 BUILD := build
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -79,7 +79,8 @@ $(PARTITIONS:%=abstract-%): abstract-%: final-%
 	  sh -c "for corner in slow typical fast; do \
 	    env CORNER=\$$corner $(RUN_PNR) flow/abstract.tcl > $(BUILD)/$*/abstract/\$$corner.log 2>&1 || exit 1; done"
 
-BLOCK_VIEWS_dedup_top := $(PARTITIONS:%=$(BUILD)/%/abstract)
+BLOCK_VIEWS_dedup_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef \
+  $(foreach corner,slow typical fast,$(BUILD)/$(partition)/abstract/$(partition)_$(corner).lib))
 BLOCK_LAYOUTS_dedup_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).gds)
 floorplan-dedup_top pdn-dedup_top place-dedup_top: $(PARTITIONS:%=abstract-%)
 

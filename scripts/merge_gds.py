@@ -56,5 +56,9 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(os.path.join(stage_dir, level + ".gds"))
+# Without timestamps the same layout always gives the same file, which the
+# top's sign-off compares with the partitions' own runs.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(os.path.join(stage_dir, level + ".gds"), save_options)
 print(f"MERGE {level}: {len(streams)} cell libraries merged into {level}.gds")

@@ -2,6 +2,7 @@
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
 import time
@@ -22,16 +23,12 @@ def input_files(paths):
 
 # A stage is skipped when this key matches the one stored beside its outputs
 # and all of them exist. Dates are never looked at, and neither is the thread
-# count, which leaves the results as they are.
+# count, wherever it stands in the command. Placement and routing can differ
+# between thread counts, so a build that must repeat keeps NUM_THREADS fixed.
 def stage_key(command, paths):
-    words = []
-    for word in command:
-        if words[-1:] == ["-threads"]:
-            words[-1] = None
-        else:
-            words.append(word)
+    text = re.sub(r"-threads\s+\d+\s*", "", "\0".join(command).replace("-threads\0", "-threads "))
     digest = hashlib.sha256()
-    digest.update("\0".join(word for word in words if word is not None).encode())
+    digest.update(text.encode())
     for path in input_files(paths):
         digest.update(b"\0" + path.encode() + b"\0")
         with open(path, "rb") as stream:

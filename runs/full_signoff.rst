@@ -1,0 +1,100 @@
+First whole sign-off of every level
+===================================
+
+All three levels were built from a clean build folder, taken to GDS and
+signed off in full, the partitions first. The chunker and the lane passed.
+The runs of the top found the faults below, each fixed before the next run.
+
+Gate-level fault injection in the chunker
+-----------------------------------------
+
+The chunker's gate-level BIST run with injected SRAM faults had failed in
+every seed. Sign-off flattens the netlist and renames each instance, so the
+chunker's SRAM is ``u_u_length_ram.u_ram`` there, and the bench's fault list
+named it ``u_chunker.u_length_ram``, which matched nothing. The fault list
+now names the SRAM by its own name (``u_length_ram``).
+
+::
+
+   sram_model: stuck-at-1 fault on bit 0 of word 1 in dedup_tb.dut.u_lane2.g_buffer[0].u_page.u_ram.u_model
+   ERROR at 2618.870 ns, cycle 2777: BIST_RESULT (address 00c) reads 003c3c00, expected 003c3c02
+
+Lane port paths
+---------------
+
+The lane's first run missed setup on three input ports by up to 4.9 ps,
+where the flow had seen +6.5 ps.
+
+::
+
+   fail setup/func/SS: -0.004929 ns (at least 0), page_data[3] to page_data_q[3]$_DFF_P_/D; 3 of 16189 endpoints miss
+
+The port budgets count from the mean clock arrival at the registers. The
+flow had set them once, on the tree's estimated wires, and the extracted
+tree arrives 8 ps later, which sign-off counts. The ECO stage now reads the
+constraints again after each extraction and repairs to its margin of 5 ps.
+Extraction also gives the cut layers the platform's via resistance, as
+sign-off does. The next lane run passed with +3.1 ps.
+
+Top: test_mode tree, crossings and router violations
+----------------------------------------------------
+
+The first top run on this floorplan failed electrical on the ``test_mode``
+tree. A net under case analysis gets no slew in timing, so repair had never
+seen it.
+
+::
+
+   fail slew/func/SS: 141 pins over; worst load_slew13968/A 0.4405 ns (at most 0.32)
+
+Repair now frees ``test_mode`` while it fixes slew and load. In the same run
+``cfg_req`` and ``cfg_rst_n`` had no port buffer, because each reaches only a
+synchronizer or a reset pin, so the top now buffers every data port.
+
+Hold in scan mode, where ``cfg_clk`` runs in phase with ``clk``, missed on
+the register port's request synchronizer. The func constraints that the
+flow repairs against keep the two clocks apart. ``cfg_clk`` is now padded
+to the core clock's latency (16 to 18 delay buffers at its root), and three
+delay cells stand before each of the two synchronizers' first flops.
+
+::
+
+   fail hold/scan/FF: -0.012201 ns (at least 0), u_cfg_port.cross_req$_DFFE_PP_/QN to u_regs.u_req_sync.meta$_DFF_P_/D
+
+The router left two spacing violations on M5 just below ``u_chunker``,
+where its south scan pins met the top's straps in the channel. The chunker
+now stands on the top's strap pitch, and every level keeps its north and
+south pins clear of its own straps, so they are clear of the top's as well.
+
+The floorplan check then found a 12.02 um channel, because the lanes are
+moved onto the routing tracks after the outline is set. The channel setting
+is 11.9 um, and the widest channel measures 11.93 um.
+
+Reset gating of the handshake outputs
+-------------------------------------
+
+The four-state reset check failed on the RTL after the handshake outputs
+were gated by the reset synchronizers alone: with the resets low from the
+start, the outputs stayed unknown until the synchronizers' first edge. The
+outputs were then gated by the pin as well, with a plain AND in the RTL.
+Synthesis folded the pin into the synchronizer's test-mode mux, and the
+crossing check of the next top run found the reset pin feeding registers.
+
+::
+
+   fail reset/rst_n: cfg_rst_n to u_cfg_port.ack_q: stage 1 of 2 (u_cfg_port.ack_q) must feed one flip-flop of its own clock and nothing else, and feeds cfg_ack
+
+The AND is now one kit cell behind the ``reset_gate`` wrapper, which
+synthesis keeps.
+
+Build reuse
+-----------
+
+A stage is kept when its inputs are unchanged. The key left out the thread
+count only where it was a word of its own, so the final and abstract stages,
+which run through a shell, were rebuilt at another count, and the GDS
+changed with its timestamps although the layout was the same. The top's
+sign-off compares the partitions' GDS with their own runs, so the GDS is now
+written without timestamps, the key leaves out the thread count wherever it
+stands, and the top's inputs are the partitions' view files alone, not their
+logs.
