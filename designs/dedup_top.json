@@ -5,7 +5,6 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/common/reset_sync.sv",
-    "rtl/common/reset_gate.sv",
     "rtl/common/mbist_march.sv",
     "rtl/common/sram_64x28_wrap.sv",
     "rtl/common/sram_256x128_wrap.sv",

@@ -35,7 +35,6 @@
     "files": [
       "rtl/common/sync_2ff.sv",
       "rtl/common/reset_sync.sv",
-      "rtl/common/reset_gate.sv",
       "rtl/common/sram_64x28_wrap.sv",
       "rtl/common/sram_64x256_wrap.sv",
       "rtl/chunker/gear_pkg.sv",

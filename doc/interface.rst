@@ -293,19 +293,23 @@ Resets
 ------
 
 ``rst_n`` alone clears the core domain: staged pages, open chunks, context
-records and queued descriptors are lost, counters and BIST results read 0,
-and every context starts a new write at offset 0. ``s_axis_tready`` and
+records and queued descriptors are lost, counters and BIST results read 0, and
+every context starts a new write at offset 0. ``s_axis_tready`` and
 ``desc_valid`` fall as soon as ``rst_n`` is asserted and stay low until the
 second ``clk`` edge after its release, so no transfer completes on an edge
-while it is asserted, however short the pulse. A register access that is in flight or
+while it is asserted, however short the pulse. In an RTL simulation in which
+``rst_n`` is low from time zero, the two outputs are unknown until the first
+``clk`` edge, because the synchronizer's clear acts on an edge of the reset
+there. Netlists clear on the level. A register access that is in flight or
 starts while ``rst_n`` is asserted is held and completes, with post-reset
 values, after ``rst_n`` is released. The register port keeps working.
 
-``cfg_rst_n`` alone clears the register port's own state. ``cfg_ack`` falls
-as soon as ``cfg_rst_n`` is asserted and stays low until the second
-``cfg_clk`` edge after its release. A pulse shorter than a ``cfg_clk`` cycle
-therefore also ends an acknowledge that was already high. A write in flight when ``cfg_rst_n`` is
-asserted takes effect completely or not at all. The core domain keeps running.
+``cfg_rst_n`` alone clears the register port's own state. ``cfg_ack`` falls as
+soon as ``cfg_rst_n`` is asserted and stays low until the second ``cfg_clk``
+edge after its release. A pulse shorter than a ``cfg_clk`` cycle therefore
+also ends an acknowledge that was already high. A write in flight when
+``cfg_rst_n`` is asserted takes effect completely or not at all. The core
+domain keeps running.
 
 Requests that meet
 ------------------

@@ -371,9 +371,5 @@ These sit in ``rtl/common`` and are used at every level.
    * - ``reset_sync``
      - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
      - asserts asynchronously and releases after two edges. In test mode the
-       output is ``rst_in_n`` through one mux.
-   * - ``reset_gate``
-     - ``pin_rst_n``, ``sync_rst_n``, ``enable``
-     - one kit AND cell that holds a handshake output low while either the
-       reset pin or the synchronizer output is low. Synthesis keeps the cell,
-       so the pin cannot be folded into the synchronizer's test-mode mux
+       output is ``rst_in_n`` through one mux, a kit AO22 cell that synthesis
+       keeps, so that no consensus term carries the pin outside test mode

@@ -8,6 +8,7 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional;   // test_mode low
 
   // These two flops need an asynchronous clear, so they stay out of the scan chains.
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -20,6 +21,18 @@ module reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // BYPASS
+  // A kit cell, because synthesis adds a consensus term to a mux written
+  // here, and through that term the reset pin would reach registers outside
+  // test mode, as far as a structural crossing check can tell.
+  assign functional = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule

@@ -35,8 +35,6 @@ module dedup_top
   logic                                 core_rst;
   logic                                 cfg_port_rst_n;
   logic                                 partition_rst_n;
-  logic                                 core_gate_n;
-  logic                                 cfg_gate_n;
 
   // INGEST AND PAGE BUS
   logic                                 credit_any;
@@ -141,20 +139,6 @@ module dedup_top
 
   assign core_rst = !core_rst_n;
 
-  // The pin term holds the handshake outputs low from the moment a reset is
-  // asserted, before the synchronizer's clear has acted in simulation.
-  reset_gate u_core_gate (
-    .pin_rst_n  (rst_n),
-    .sync_rst_n (core_rst_n),
-    .enable     (core_gate_n)
-  );
-
-  reset_gate u_cfg_gate (
-    .pin_rst_n  (cfg_rst_n),
-    .sync_rst_n (cfg_port_rst_n),
-    .enable     (cfg_gate_n)
-  );
-
   always_ff @(posedge clk) begin
     partition_rst_n <= core_rst_n;
   end
@@ -163,7 +147,7 @@ module dedup_top
   top_ingest u_ingest (
     .clk           (clk),
     .rst           (core_rst),
-    .port_rst_n    (core_gate_n),
+    .port_rst_n    (core_rst_n),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
@@ -269,7 +253,7 @@ module dedup_top
   top_desc_out u_desc_out (
     .clk        (clk),
     .rst        (core_rst),
-    .port_rst_n (core_gate_n),
+    .port_rst_n (core_rst_n),
     .beat_valid (east_valid),
     .beat_data  (east_data),
     .sent       (desc_sent),
@@ -282,7 +266,7 @@ module dedup_top
   top_cfg_port u_cfg_port (
     .cfg_clk     (cfg_clk),
     .rst         (!cfg_port_rst_n),
-    .port_rst_n  (cfg_gate_n),
+    .port_rst_n  (cfg_port_rst_n),
     .cfg_req     (cfg_req),
     .cfg_we      (cfg_we),
     .cfg_addr    (cfg_addr),

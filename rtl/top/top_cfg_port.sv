@@ -2,7 +2,7 @@
 module top_cfg_port (
   input  logic        cfg_clk,
   input  logic        rst,
-  input  logic        port_rst_n,   // low with the pin and until two edges after it
+  input  logic        port_rst_n,   // falls with the pin, rises two edges after it
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [11:0] cfg_addr,

@@ -4,7 +4,7 @@ module top_desc_out
 (
   input  logic                                       clk,
   input  logic                                       rst,
-  input  logic                                       port_rst_n,   // low with the pin and until two edges after it
+  input  logic                                       port_rst_n,   // falls with the pin, rises two edges after it
   input  logic                                       beat_valid,
   input  logic [DESC_BEAT_BITS-1:0]                  beat_data,
   output logic                                       sent,

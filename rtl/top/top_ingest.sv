@@ -2,7 +2,7 @@
 module top_ingest (
   input  logic        clk,
   input  logic        rst,
-  input  logic        port_rst_n,     // low with the pin and until two edges after it
+  input  logic        port_rst_n,     // falls with the pin, rises two edges after it
   input  logic        s_axis_tvalid,
   output logic        s_axis_tready,
   input  logic [63:0] s_axis_tdata,
