@@ -58,8 +58,8 @@ $(LEVELS:%=route-%): route-%: cts-%
 
 $(LEVELS:%=eco-%): eco-%: route-%
 	$(STAGE) --name "eco $*" --dir $(BUILD)/$*/eco --outputs $*.odb $*.def \
-	  --inputs flow/eco.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/route/$*.odb -- \
-	  $(RUN_PNR) flow/eco.tcl
+	  --inputs flow/eco.tcl flow/eco_scan.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/route/$*.odb -- \
+	  sh -c "$(RUN_PNR) flow/eco.tcl && $(RUN_PNR) flow/eco_scan.tcl"
 
 # The SRAMs have no layout in the kit and stay empty cells in the GDS.
 $(LEVELS:%=final-%): final-%: eco-%

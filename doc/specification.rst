@@ -593,7 +593,7 @@ at RTL freeze.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit ``19a8f85``. From then on an RTL change needs a
+The RTL is frozen at commit ``541b729``. From then on an RTL change needs a
 reason from a report, a review or a failing test. The synthesized cell areas
 of that RTL set each partition's core at 52% utilization, with SRAMs and
 cells counted together.

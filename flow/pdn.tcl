@@ -51,17 +51,6 @@ if {[info exists bump_pitch]} {
   add_pdn_stripe -grid core -layer M9 -width $bump_strap_width \
     -spacing [expr {$bump_pitch - $bump_strap_width}] -pitch [expr {2 * $bump_pitch}] \
     -offset [expr {$first_column - $bump_strap_width / 2}]
-  set bumps [open $stage_dir/bumps.tsv w]
-  puts $bumps "net\tlayer\tx_um\ty_um"
-  for {set column 0} {$column < $columns} {incr column} {
-    set net [expr {$column % 2 ? "VSS" : "VDD"}]
-    for {set row 0} {$row < $rows} {incr row} {
-      puts $bumps [format "%s\tM9\t%.3f\t%.3f" $net \
-        [expr {$first_column + $column * $bump_pitch}] [expr {$first_row + $row * $bump_pitch}]]
-    }
-  }
-  close $bumps
-  puts "PDN $level: $columns x $rows bumps on a $bump_pitch um pitch (bumps.tsv)"
 }
 add_connects core $power_connects
 
@@ -84,6 +73,31 @@ if {$block_masters ne {}} {
 }
 
 pdngen
+
+# BUMPS
+# Each bump stands on the centre line of its strap as pdngen built it, at the
+# rows of the bump array. Sign-off feeds the grid at these points.
+if {[info exists bump_pitch]} {
+  set bumps [open $stage_dir/bumps.tsv w]
+  puts $bumps "net\tlayer\tx_um\ty_um"
+  set count 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+          continue
+        }
+        set x [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+        for {set row 0} {$row < $rows} {incr row} {
+          puts $bumps [format "%s\tM9\t%.3f\t%.3f" $net_name $x [expr {$first_row + $row * $bump_pitch}]]
+          incr count
+        }
+      }
+    }
+  }
+  close $bumps
+  puts "PDN $level: $count bumps on a $bump_pitch um pitch (bumps.tsv)"
+}
 
 check_supplies
 

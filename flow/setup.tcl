@@ -60,9 +60,9 @@ proc read_physical {} {
 # Once the tree is built, the port budgets are read again against the mean
 # clock arrival. The earlier delays are removed first, because the SDC adds its
 # delays and the old ones, counted from the ideal edge, would stay beside them.
-proc read_constraints {{root constraints}} {
+proc read_constraints {{root constraints} {mode func}} {
   global level
-  set sdc $root/$level/func.sdc
+  set sdc $root/$level/$mode.sdc
   if {[info exists ::clock_tree_built] && [llength [all_clocks]] > 0} {
     foreach clock [all_clocks] {
       set name [get_name $clock]

@@ -73,19 +73,41 @@ is 11.9 um, and the widest channel measures 11.93 um.
 Reset gating of the handshake outputs
 -------------------------------------
 
-The four-state reset check failed on the RTL after the handshake outputs
-were gated by the reset synchronizers alone: with the resets low from the
-start, the outputs stayed unknown until the synchronizers' first edge. The
-outputs were then gated by the pin as well, with a plain AND in the RTL.
-Synthesis folded the pin into the synchronizer's test-mode mux, and the
-crossing check of the next top run found the reset pin feeding registers.
+The handshake outputs (``s_axis_tready``, ``desc_valid``, ``cfg_ack``) are
+gated by the reset synchronizers' outputs, which fall with the pin and rise
+two edges after it. The four-state reset check fails on the RTL alone: with
+the resets low from time zero, the outputs stay unknown until the
+synchronizers' first clock edge, because an RTL flop's clear acts on an
+edge of the reset. The synthesized and the final netlists pass, since the
+kit's flops clear on the level.
 
 ::
 
-   fail reset/rst_n: cfg_rst_n to u_cfg_port.ack_q: stage 1 of 2 (u_cfg_port.ack_q) must feed one flip-flop of its own clock and nothing else, and feeds cfg_ack
+   reset check dedup_top rtl: FAIL 3 control outputs over 32 cycles after 43 in reset
+     s_axis_tready is x in cycle -1 while rst_n is asserted
 
-The AND is now one kit cell behind the ``reset_gate`` wrapper, which
-synthesis keeps.
+Two fixes were tried and taken out again:
+
+- Gating by the pin as well as the synchronizer passed the check, but the
+  crossing check of the next top run found both reset pins reaching
+  registers of their own domain outside test mode, 1,408 from ``rst_n`` and
+  39 from ``cfg_rst_n``. Synthesis had merged the pin term with the
+  synchronizer's test-mode bypass into an OA222 with a consensus term of
+  the pin and the second stage, which keeps the pin in the cone when
+  ``test_mode`` is held at 0.
+
+  ::
+
+     fail reset/rst_n: cfg_rst_n to u_cfg_port.ack_q: stage 1 of 2 (u_cfg_port.ack_q) must feed one flip-flop of its own clock and nothing else, and feeds cfg_ack
+
+- With the pin term in a kept kit AND cell, the crossing failure stayed,
+  and the AND then had to stand between ``rst_n`` on the south edge and
+  ``s_axis_tready`` on the west edge, 613 ps of whose period belong to the
+  outside. Global routes missed by 81 ps on that output.
+
+The bypass of each reset synchronizer is now one kit AO22 cell, which
+synthesis keeps as it is, and the outputs are gated by the synchronizers
+alone. The RTL reset check stays a listed miss.
 
 Build reuse
 -----------

@@ -71,6 +71,7 @@ set padded_clocks {cfg_clk clk}
 set crossing_delay_pins {u_regs.u_req_sync.meta*/D u_cfg_port.u_done_sync.meta*/D}
 set crossing_delay_cells 3
 set crossing_delay_cell BUFx2_ASAP7_75t_R
+set scan_hold_clocks {clk cfg_clk}
 set insertion_tolerance 10.0
 set insertion_buffer BUFx4_ASAP7_75t_L
 

@@ -1,0 +1,42 @@
+set stage eco
+source flow/setup.tcl
+
+# SCAN-MODE HOLD
+# Repair works against the func constraints, which keep cfg_clk apart from
+# clk. Scan mode runs the two in phase, so the paths between them get their
+# hold repair here, on the scan constraints. Paths within one clock were
+# repaired on the func constraints and are left out, so that no hold buffer
+# lands on a path that only the test-mode muxes open.
+if {![info exists scan_hold_clocks]} {
+  puts "ECO $level: one clock, no scan-mode hold repair"
+  exit
+}
+read_libraries {slow fast}
+read_db $stage_dir/$level.odb
+set ::clock_tree_built 1
+read_constraints constraints scan
+foreach clock $scan_hold_clocks {
+  set_false_path -hold -from [get_clocks $clock] -to [get_clocks $clock]
+}
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+extract_layout
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO %s: worst hold %.1f ps between clocks in scan mode" $level $hold]
+
+if {$hold < $eco_hold_margin} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $stage_dir/drc_scan.rpt -verbose 1
+  set violations [router_violations]
+  write_db $stage_dir/$level.odb
+  write_def $stage_dir/$level.def
+  extract_layout
+  puts [format "ECO %s: worst hold %.1f ps between clocks in scan mode after repair, %d router violations" \
+    $level [sta::time_sta_ui [sta::worst_slack_cmd min]] $violations]
+}
