@@ -96,20 +96,20 @@ reason = "only bit 0 of CONTROL and bits 3 and 4 of STATUS can be written; every
 # its column; the columns alternate VDD and VSS.
 [power]
 sources.VDD = [
-  ["M9", 27.664, 25.820], ["M9", 27.664, 75.820], ["M9", 27.664, 125.820], ["M9", 27.664, 175.820],
-  ["M9", 27.664, 225.820], ["M9", 127.664, 25.820], ["M9", 127.664, 75.820], ["M9", 127.664, 125.820],
-  ["M9", 127.664, 175.820], ["M9", 127.664, 225.820], ["M9", 227.664, 25.820], ["M9", 227.664, 75.820],
-  ["M9", 227.664, 125.820], ["M9", 227.664, 175.820], ["M9", 227.664, 225.820], ["M9", 327.664, 25.820],
-  ["M9", 327.664, 75.820], ["M9", 327.664, 125.820], ["M9", 327.664, 175.820], ["M9", 327.664, 225.820],
-  ["M9", 427.664, 25.820], ["M9", 427.664, 75.820], ["M9", 427.664, 125.820], ["M9", 427.664, 175.820],
-  ["M9", 427.664, 225.820],
+  ["M9", 476.064, 25.820], ["M9", 476.064, 75.820], ["M9", 476.064, 125.820], ["M9", 476.064, 175.820],
+  ["M9", 476.064, 225.820], ["M9", 376.064, 25.820], ["M9", 376.064, 75.820], ["M9", 376.064, 125.820],
+  ["M9", 376.064, 175.820], ["M9", 376.064, 225.820], ["M9", 276.064, 25.820], ["M9", 276.064, 75.820],
+  ["M9", 276.064, 125.820], ["M9", 276.064, 175.820], ["M9", 276.064, 225.820], ["M9", 176.064, 25.820],
+  ["M9", 176.064, 75.820], ["M9", 176.064, 125.820], ["M9", 176.064, 175.820], ["M9", 176.064, 225.820],
+  ["M9", 76.064, 25.820], ["M9", 76.064, 75.820], ["M9", 76.064, 125.820], ["M9", 76.064, 175.820],
+  ["M9", 76.064, 225.820],
 ]
 sources.VSS = [
-  ["M9", 77.664, 25.820], ["M9", 77.664, 75.820], ["M9", 77.664, 125.820], ["M9", 77.664, 175.820],
-  ["M9", 77.664, 225.820], ["M9", 177.664, 25.820], ["M9", 177.664, 75.820], ["M9", 177.664, 125.820],
-  ["M9", 177.664, 175.820], ["M9", 177.664, 225.820], ["M9", 277.664, 25.820], ["M9", 277.664, 75.820],
-  ["M9", 277.664, 125.820], ["M9", 277.664, 175.820], ["M9", 277.664, 225.820], ["M9", 377.664, 25.820],
-  ["M9", 377.664, 75.820], ["M9", 377.664, 125.820], ["M9", 377.664, 175.820], ["M9", 377.664, 225.820],
-  ["M9", 477.664, 25.820], ["M9", 477.664, 75.820], ["M9", 477.664, 125.820], ["M9", 477.664, 175.820],
-  ["M9", 477.664, 225.820],
+  ["M9", 426.064, 25.820], ["M9", 426.064, 75.820], ["M9", 426.064, 125.820], ["M9", 426.064, 175.820],
+  ["M9", 426.064, 225.820], ["M9", 326.064, 25.820], ["M9", 326.064, 75.820], ["M9", 326.064, 125.820],
+  ["M9", 326.064, 175.820], ["M9", 326.064, 225.820], ["M9", 226.064, 25.820], ["M9", 226.064, 75.820],
+  ["M9", 226.064, 125.820], ["M9", 226.064, 175.820], ["M9", 226.064, 225.820], ["M9", 126.064, 25.820],
+  ["M9", 126.064, 75.820], ["M9", 126.064, 125.820], ["M9", 126.064, 175.820], ["M9", 126.064, 225.820],
+  ["M9", 26.064, 25.820], ["M9", 26.064, 75.820], ["M9", 26.064, 125.820], ["M9", 26.064, 175.820],
+  ["M9", 26.064, 225.820],
 ]
