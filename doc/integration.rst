@@ -1,10 +1,12 @@
 Integration notes
 =================
 
-``dedup_top`` is delivered as a hard macro for ASAP7, about 460 x 230 um
-(an estimate until the outline is frozen at RTL freeze). Signals route on M1
-to M7 inside it. Power comes in on M8 and M9 straps that the chip's bumps
-feed on a 50 um pitch, alternating VDD and VSS. The chip owns every layer
+``dedup_top`` is delivered as a hard macro for ASAP7 of 505.328 x 251.640 um,
+the outline at RTL freeze. Signals route on M1 to M7 inside it. Power comes
+in on 10 um M9 straps that the chip's bumps feed on a 50 um pitch,
+alternating VDD and VSS by column. The IR drop figures assume pads of 16 um
+that touch the strap over their length (the bump positions are in
+``signoff/dedup_top.toml``). The chip owns every layer
 above M9. Ports, registers and their timing rules are defined in *Interface
 of dedup_top*, and the design in the specification.
 
@@ -46,8 +48,8 @@ Signal pins are on M4 and M5.
 The ingest budget assumes that the gather DMA is far across the die, so only
 330 ps of the cycle are left inside the block. Every data and handshake port
 is captured or driven by a flop at the pins. ``s_axis_tready``,
-``desc_valid`` and ``cfg_ack`` also pass one gate with their domain's reset
-after the flop.
+``desc_valid`` and ``cfg_ack`` also pass one gate with their domain's
+synchronized reset after the flop.
 
 Clocks
 ------

@@ -297,6 +297,9 @@ foreach strap $power_straps {
   if {$layer ne $vertical_layer || $width eq "followpins"} {
     continue
   }
+  if {[info exists pin_gap_pitch]} {
+    set pitch $pin_gap_pitch
+  }
   for {set centre [expr {$core_x0 + $offset}]} {$centre < $core_x1} {set centre [expr {$centre + $pitch}]} {
     set from [expr {max(0.0, $centre - $width / 2 - $pin_strap_clearance)}]
     set to [expr {min($die_width, $centre + 1.5 * $width + $spacing + $pin_strap_clearance)}]

@@ -69,6 +69,10 @@ add_connects srams $macro_power_connects
 if {$block_masters ne {}} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $block_masters \
     -grid_over_boundary
+  foreach strap $block_power_straps {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid partitions -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
   add_connects partitions $block_power_connects
 }
 

@@ -6,10 +6,13 @@ import re
 import sys
 
 BEGIN = "# POWER\n"
+# A bump pad of 16 um touches its M9 strap over its whole length, so each
+# bump feeds the strap at its centre and 6 um either side.
+PAD_POINTS = [-6.0, 0.0, 6.0]
 HEADER = """# POWER
 # Written by scripts/power_sources.py from the power grid stage's bumps.tsv
-# (make power-sources). One feed point at each bump, on the M9 strap under
-# its column; the columns alternate VDD and VSS.
+# (make power-sources). Three feed points under each 16 um bump pad, on the
+# M9 strap of its column; the columns alternate VDD and VSS.
 [power]
 """
 
@@ -23,7 +26,9 @@ def main():
     points = {}
     with open(args.bumps) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
-            points.setdefault(row["net"], []).append(f'["{row["layer"]}", {float(row["x_um"]):.3f}, {float(row["y_um"]):.3f}]')
+            for offset in PAD_POINTS:
+                y = float(row["y_um"]) + offset
+                points.setdefault(row["net"], []).append(f'["{row["layer"]}", {float(row["x_um"]):.3f}, {y:.3f}]')
     if sorted(points) != ["VDD", "VSS"]:
         sys.exit(f"{args.bumps}: expected bumps of VDD and VSS, found {sorted(points)}")
 
@@ -43,7 +48,7 @@ def main():
         sys.exit(f"{args.config}: no power block at the end of the file")
     with open(args.config, "w") as stream:
         stream.write(text[:start] + block)
-    print(f"{args.config}: {len(points['VDD'])} VDD and {len(points['VSS'])} VSS bumps")
+    print(f"{args.config}: {len(points['VDD'])} VDD and {len(points['VSS'])} VSS feed points")
 
 
 if __name__ == "__main__":

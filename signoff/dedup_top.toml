@@ -92,24 +92,48 @@ reason = "only bit 0 of CONTROL and bits 3 and 4 of STATUS can be written; every
 
 # POWER
 # Written by scripts/power_sources.py from the power grid stage's bumps.tsv
-# (make power-sources). One feed point at each bump, on the M9 strap under
-# its column; the columns alternate VDD and VSS.
+# (make power-sources). Three feed points under each 16 um bump pad, on the
+# M9 strap of its column; the columns alternate VDD and VSS.
 [power]
 sources.VDD = [
-  ["M9", 476.064, 25.820], ["M9", 476.064, 75.820], ["M9", 476.064, 125.820], ["M9", 476.064, 175.820],
-  ["M9", 476.064, 225.820], ["M9", 376.064, 25.820], ["M9", 376.064, 75.820], ["M9", 376.064, 125.820],
-  ["M9", 376.064, 175.820], ["M9", 376.064, 225.820], ["M9", 276.064, 25.820], ["M9", 276.064, 75.820],
-  ["M9", 276.064, 125.820], ["M9", 276.064, 175.820], ["M9", 276.064, 225.820], ["M9", 176.064, 25.820],
-  ["M9", 176.064, 75.820], ["M9", 176.064, 125.820], ["M9", 176.064, 175.820], ["M9", 176.064, 225.820],
-  ["M9", 76.064, 25.820], ["M9", 76.064, 75.820], ["M9", 76.064, 125.820], ["M9", 76.064, 175.820],
-  ["M9", 76.064, 225.820],
+  ["M9", 472.664, 19.820], ["M9", 472.664, 25.820], ["M9", 472.664, 31.820], ["M9", 472.664, 69.820],
+  ["M9", 472.664, 75.820], ["M9", 472.664, 81.820], ["M9", 472.664, 119.820], ["M9", 472.664, 125.820],
+  ["M9", 472.664, 131.820], ["M9", 472.664, 169.820], ["M9", 472.664, 175.820], ["M9", 472.664, 181.820],
+  ["M9", 472.664, 219.820], ["M9", 472.664, 225.820], ["M9", 472.664, 231.820], ["M9", 372.664, 19.820],
+  ["M9", 372.664, 25.820], ["M9", 372.664, 31.820], ["M9", 372.664, 69.820], ["M9", 372.664, 75.820],
+  ["M9", 372.664, 81.820], ["M9", 372.664, 119.820], ["M9", 372.664, 125.820], ["M9", 372.664, 131.820],
+  ["M9", 372.664, 169.820], ["M9", 372.664, 175.820], ["M9", 372.664, 181.820], ["M9", 372.664, 219.820],
+  ["M9", 372.664, 225.820], ["M9", 372.664, 231.820], ["M9", 272.664, 19.820], ["M9", 272.664, 25.820],
+  ["M9", 272.664, 31.820], ["M9", 272.664, 69.820], ["M9", 272.664, 75.820], ["M9", 272.664, 81.820],
+  ["M9", 272.664, 119.820], ["M9", 272.664, 125.820], ["M9", 272.664, 131.820], ["M9", 272.664, 169.820],
+  ["M9", 272.664, 175.820], ["M9", 272.664, 181.820], ["M9", 272.664, 219.820], ["M9", 272.664, 225.820],
+  ["M9", 272.664, 231.820], ["M9", 172.664, 19.820], ["M9", 172.664, 25.820], ["M9", 172.664, 31.820],
+  ["M9", 172.664, 69.820], ["M9", 172.664, 75.820], ["M9", 172.664, 81.820], ["M9", 172.664, 119.820],
+  ["M9", 172.664, 125.820], ["M9", 172.664, 131.820], ["M9", 172.664, 169.820], ["M9", 172.664, 175.820],
+  ["M9", 172.664, 181.820], ["M9", 172.664, 219.820], ["M9", 172.664, 225.820], ["M9", 172.664, 231.820],
+  ["M9", 72.664, 19.820], ["M9", 72.664, 25.820], ["M9", 72.664, 31.820], ["M9", 72.664, 69.820],
+  ["M9", 72.664, 75.820], ["M9", 72.664, 81.820], ["M9", 72.664, 119.820], ["M9", 72.664, 125.820],
+  ["M9", 72.664, 131.820], ["M9", 72.664, 169.820], ["M9", 72.664, 175.820], ["M9", 72.664, 181.820],
+  ["M9", 72.664, 219.820], ["M9", 72.664, 225.820], ["M9", 72.664, 231.820],
 ]
 sources.VSS = [
-  ["M9", 426.064, 25.820], ["M9", 426.064, 75.820], ["M9", 426.064, 125.820], ["M9", 426.064, 175.820],
-  ["M9", 426.064, 225.820], ["M9", 326.064, 25.820], ["M9", 326.064, 75.820], ["M9", 326.064, 125.820],
-  ["M9", 326.064, 175.820], ["M9", 326.064, 225.820], ["M9", 226.064, 25.820], ["M9", 226.064, 75.820],
-  ["M9", 226.064, 125.820], ["M9", 226.064, 175.820], ["M9", 226.064, 225.820], ["M9", 126.064, 25.820],
-  ["M9", 126.064, 75.820], ["M9", 126.064, 125.820], ["M9", 126.064, 175.820], ["M9", 126.064, 225.820],
-  ["M9", 26.064, 25.820], ["M9", 26.064, 75.820], ["M9", 26.064, 125.820], ["M9", 26.064, 175.820],
-  ["M9", 26.064, 225.820],
+  ["M9", 422.664, 19.820], ["M9", 422.664, 25.820], ["M9", 422.664, 31.820], ["M9", 422.664, 69.820],
+  ["M9", 422.664, 75.820], ["M9", 422.664, 81.820], ["M9", 422.664, 119.820], ["M9", 422.664, 125.820],
+  ["M9", 422.664, 131.820], ["M9", 422.664, 169.820], ["M9", 422.664, 175.820], ["M9", 422.664, 181.820],
+  ["M9", 422.664, 219.820], ["M9", 422.664, 225.820], ["M9", 422.664, 231.820], ["M9", 322.664, 19.820],
+  ["M9", 322.664, 25.820], ["M9", 322.664, 31.820], ["M9", 322.664, 69.820], ["M9", 322.664, 75.820],
+  ["M9", 322.664, 81.820], ["M9", 322.664, 119.820], ["M9", 322.664, 125.820], ["M9", 322.664, 131.820],
+  ["M9", 322.664, 169.820], ["M9", 322.664, 175.820], ["M9", 322.664, 181.820], ["M9", 322.664, 219.820],
+  ["M9", 322.664, 225.820], ["M9", 322.664, 231.820], ["M9", 222.664, 19.820], ["M9", 222.664, 25.820],
+  ["M9", 222.664, 31.820], ["M9", 222.664, 69.820], ["M9", 222.664, 75.820], ["M9", 222.664, 81.820],
+  ["M9", 222.664, 119.820], ["M9", 222.664, 125.820], ["M9", 222.664, 131.820], ["M9", 222.664, 169.820],
+  ["M9", 222.664, 175.820], ["M9", 222.664, 181.820], ["M9", 222.664, 219.820], ["M9", 222.664, 225.820],
+  ["M9", 222.664, 231.820], ["M9", 122.664, 19.820], ["M9", 122.664, 25.820], ["M9", 122.664, 31.820],
+  ["M9", 122.664, 69.820], ["M9", 122.664, 75.820], ["M9", 122.664, 81.820], ["M9", 122.664, 119.820],
+  ["M9", 122.664, 125.820], ["M9", 122.664, 131.820], ["M9", 122.664, 169.820], ["M9", 122.664, 175.820],
+  ["M9", 122.664, 181.820], ["M9", 122.664, 219.820], ["M9", 122.664, 225.820], ["M9", 122.664, 231.820],
+  ["M9", 22.664, 19.820], ["M9", 22.664, 25.820], ["M9", 22.664, 31.820], ["M9", 22.664, 69.820],
+  ["M9", 22.664, 75.820], ["M9", 22.664, 81.820], ["M9", 22.664, 119.820], ["M9", 22.664, 125.820],
+  ["M9", 22.664, 131.820], ["M9", 22.664, 169.820], ["M9", 22.664, 175.820], ["M9", 22.664, 181.820],
+  ["M9", 22.664, 219.820], ["M9", 22.664, 225.820], ["M9", 22.664, 231.820],
 ]

@@ -20,5 +20,9 @@ set pin_sides {
   bottom {test_mode scan_en scan_in* scan_out*}
 }
 
+# The top's M5 straps in the channel below stand at half the chunker's
+# pitch, so the south pins keep clear of those positions as well.
+set pin_gap_pitch 2.7
+
 # SCAN
 set scan_chains {clk {0 7}}

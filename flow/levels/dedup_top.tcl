@@ -49,11 +49,23 @@ set pin_sides {
 # M9 lies under the bump columns, 50 um apart and alternating VDD and VSS.
 # The partitions' M6 pins join the grid through the M7 straps over them.
 set supply_pin_layers {}
-lappend power_straps {M7 0.544 1.6 10.8 2.0} {M8 1.6 8.4 20.0 4.0}
+# The spine draws most of the top's current on thin M1 and M2 rails, whose
+# drop grows with the square of the distance to the next M5 strap, so its
+# M5 straps stand at half the partitions' pitch.
+set power_straps [lreplace $power_straps [lsearch -index 0 $power_straps M5] [lsearch -index 0 $power_straps M5] \
+  {M5 0.12 0.072 2.7 0.300}]
+# Each lane draws about 77 mA through the top grid. M8 and M9 carry no
+# signals, so M9 is as wide as a bump pad and M8 is nearly solid, in straps
+# of its 2 um maximum width, before the current reaches the M7 straps.
+lappend power_straps {M7 0.544 1.6 10.8 2.0} {M8 2.0 1.0 6.0 4.0}
 set bump_pitch 50.0
-set bump_strap_width 3.2
+set bump_strap_width 10.0
 lappend power_connects {M6 M7 {0.34 0.08}} {M7 M8} {M8 M9 0.114}
-set block_power_connects {{M6 M7 {0.34 0.08}}}
+# Sign-off feeds a partition's current into its M6 pins at their middles, so
+# the M7 straps over the partitions stand at half the core pitch to reach
+# them within 2.7 um.
+set block_power_straps {{M7 0.544 1.6 5.4 2.0}}
+set block_power_connects {{M6 M7 {0.34 0.08}} {M7 M8}}
 
 # ROUTING
 set signal_layers {M2 M7}
