@@ -120,3 +120,106 @@ sign-off compares the partitions' GDS with their own runs, so the GDS is now
 written without timestamps, the key leaves out the thread count wherever it
 stands, and the top's inputs are the partitions' view files alone, not their
 logs.
+
+Top power grid
+--------------
+
+With the bumps on their straps, the top read 2.02% on VDD, at the south
+context SRAMs. That run overlapped the partitions' own runs, which empty
+their report folders first, so the lanes counted no power. Sign-off takes a
+partition's power from its own run (54 mW a lane, 15 mW the chunker) and
+feeds it at the middles of its M6 pins; with it the drop was 8.8% at the
+lanes. The grid was built up
+in three runs, judged with ``signoff run --only ir`` on each new layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD drop
+     - VSS drop
+     - worst place
+   * - M5 2.7 um in the spine, M8 1.6 um on 20 um, M9 3.2 um
+     - 8.77%
+     - 7.93%
+     - ``u_lane3``
+   * - M8 2 um on 6 um, M9 10 um
+     - 3.84%
+     - 3.03%
+     - ``u_lane3``
+   * - three feed points under each 16 um pad
+     - 3.73%
+     - 2.88%
+     - ``u_lane3``
+   * - M7 on 5.4 um over the partitions
+     - 3.10%
+     - 2.65%
+     - ``u_lane3``, ``u_lane2``
+
+The spine is below 0.8% in the last run. The rest lies at the lanes' pins:
+the lanes east of the spine, whose middles are 31 um from the nearest VDD
+bump column, read worse than the west ones at 12 um, and the current of
+each M6 pin runs along 0.288 um of metal to the next M7 strap. The limit of
+2% is not met; the next step is wider or denser M6 pins in the partitions,
+which changes their layouts and sign-off.
+
+::
+
+   fail drop/VDD: 3.0967 % (at most 2), 21.7 mV at u_lane3 (407.469, 58.677)
+   fail drop/VSS: 2.6487 % (at most 2), 18.5 mV at u_lane2 (87.915, 58.293)
+
+Flat timing
+-----------
+
+``make check-flat-timing`` reads the three levels' final netlists with the
+parasitics that each level's sign-off extracted, each partition's SPEF under
+its instance paths, and times every mode at SS and FF with the sign-off
+constraints of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+   * - func
+     - SS
+     - -10.9
+     - -10.9
+     - +32.7
+   * - func
+     - FF
+     - +104.7
+     - 0
+     - +7.7
+   * - mbist
+     - SS
+     - -10.9
+     - -10.9
+     - +32.7
+   * - mbist
+     - FF
+     - +104.7
+     - 0
+     - +7.7
+   * - scan
+     - SS
+     - -1,135.9
+     - -11,444,586
+     - +32.7
+   * - scan
+     - FF
+     - +383.0
+     - 0
+     - +7.7
+
+Hold across the levels is met at both corners in every mode. The func miss
+is one end, ``u_core_reset.stage2`` to ``s_axis_tready``: in the flat run
+the output budget counts from the mean clock arrival over both levels, which
+the lanes' 300 ps trees pull later. The scan miss is ``scan_en``, timed from
+half the 4 ns scan period after the ``cfg_clk`` edge: hold repair with
+``scan_en`` free lengthened its tree to about 1.5 ns at the top and 1.4 ns in
+each lane, which do not fit in the other half. Both stand in
+``signoff/pending``.

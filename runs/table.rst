@@ -74,3 +74,23 @@ Runs
      - 0
      - 52,991
      - 12,632
+   * - full_signoff
+     - chunker
+     - sign-off PASS
+     - +35.0
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 12,586
+     - 1,613
+   * - full_signoff
+     - hash_lane
+     - sign-off PASS
+     - +3.1
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 42,706
+     - 11,913
