@@ -39,8 +39,9 @@ foreach strap $power_straps {
 }
 
 # BUMP STRAPS
-# One M9 strap under each bump column, VDD and VSS in turn, with the array
-# centred on the die.
+# M9 straps under each bump column, VDD and VSS in turn, with the array
+# centred on the die. The deck allows M9 2 um wide at most, so each column
+# has several straps side by side.
 if {[info exists bump_pitch]} {
   set die_width [microns [[$block getDieArea] dx]]
   set die_height [microns [[$block getDieArea] dy]]
@@ -48,9 +49,11 @@ if {[info exists bump_pitch]} {
   set rows [expr {int($die_height / $bump_pitch)}]
   set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
   set first_row [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
-  add_pdn_stripe -grid core -layer M9 -width $bump_strap_width \
-    -spacing [expr {$bump_pitch - $bump_strap_width}] -pitch [expr {2 * $bump_pitch}] \
-    -offset [expr {$first_column - $bump_strap_width / 2}]
+  foreach shift $bump_strap_shifts {
+    add_pdn_stripe -grid core -layer M9 -width $bump_strap_width \
+      -spacing [expr {$bump_pitch - $bump_strap_width}] -pitch [expr {2 * $bump_pitch}] \
+      -offset [expr {$first_column + $shift - $bump_strap_width / 2}]
+  }
 }
 add_connects core $power_connects
 

@@ -223,3 +223,18 @@ half the 4 ns scan period after the ``cfg_clk`` edge: hold repair with
 ``scan_en`` free lengthened its tree to about 1.5 ns at the top and 1.4 ns in
 each lane, which do not fit in the other half. Both stand in
 ``signoff/pending``.
+
+M9 width
+--------
+
+The top's whole run failed DRC on the M9 straps, which were 10 um wide
+against the deck's 2 um (M9.W.5, 10 straps; the LEF gives M9 no maximum).
+Each bump column now has three 2 um straps 3 um apart, and sign-off feeds
+each at three points under the pad. In a run of drc, ir, grid, routing and
+slack alone on that layout, DRC, grid and routing pass; the IR drop reads
+3.30% on VDD and 3.02% on VSS, and scan-mode setup still misses by 45 ps.
+
+::
+
+   PASS  drc          3 of 3 items passed, 1588 s
+   fail drop/VDD: 3.3034 % (at most 2), 23.1 mV at u_lane3 (407.469, 58.677)

@@ -94,3 +94,13 @@ Runs
      - 0
      - 42,706
      - 11,913
+   * - full_signoff
+     - dedup_top
+     - sign-off FAIL
+     - -45.3 (scan), +12.6 (func)
+     - -762 (scan)
+     - +10.9
+     - 0
+     - 10 (M9 width)
+     - 48,854
+     - 12,247

@@ -96,44 +96,82 @@ reason = "only bit 0 of CONTROL and bits 3 and 4 of STATUS can be written; every
 # M9 strap of its column; the columns alternate VDD and VSS.
 [power]
 sources.VDD = [
-  ["M9", 472.664, 19.820], ["M9", 472.664, 25.820], ["M9", 472.664, 31.820], ["M9", 472.664, 69.820],
-  ["M9", 472.664, 75.820], ["M9", 472.664, 81.820], ["M9", 472.664, 119.820], ["M9", 472.664, 125.820],
-  ["M9", 472.664, 131.820], ["M9", 472.664, 169.820], ["M9", 472.664, 175.820], ["M9", 472.664, 181.820],
-  ["M9", 472.664, 219.820], ["M9", 472.664, 225.820], ["M9", 472.664, 231.820], ["M9", 372.664, 19.820],
-  ["M9", 372.664, 25.820], ["M9", 372.664, 31.820], ["M9", 372.664, 69.820], ["M9", 372.664, 75.820],
-  ["M9", 372.664, 81.820], ["M9", 372.664, 119.820], ["M9", 372.664, 125.820], ["M9", 372.664, 131.820],
-  ["M9", 372.664, 169.820], ["M9", 372.664, 175.820], ["M9", 372.664, 181.820], ["M9", 372.664, 219.820],
-  ["M9", 372.664, 225.820], ["M9", 372.664, 231.820], ["M9", 272.664, 19.820], ["M9", 272.664, 25.820],
-  ["M9", 272.664, 31.820], ["M9", 272.664, 69.820], ["M9", 272.664, 75.820], ["M9", 272.664, 81.820],
-  ["M9", 272.664, 119.820], ["M9", 272.664, 125.820], ["M9", 272.664, 131.820], ["M9", 272.664, 169.820],
-  ["M9", 272.664, 175.820], ["M9", 272.664, 181.820], ["M9", 272.664, 219.820], ["M9", 272.664, 225.820],
-  ["M9", 272.664, 231.820], ["M9", 172.664, 19.820], ["M9", 172.664, 25.820], ["M9", 172.664, 31.820],
-  ["M9", 172.664, 69.820], ["M9", 172.664, 75.820], ["M9", 172.664, 81.820], ["M9", 172.664, 119.820],
-  ["M9", 172.664, 125.820], ["M9", 172.664, 131.820], ["M9", 172.664, 169.820], ["M9", 172.664, 175.820],
-  ["M9", 172.664, 181.820], ["M9", 172.664, 219.820], ["M9", 172.664, 225.820], ["M9", 172.664, 231.820],
-  ["M9", 72.664, 19.820], ["M9", 72.664, 25.820], ["M9", 72.664, 31.820], ["M9", 72.664, 69.820],
-  ["M9", 72.664, 75.820], ["M9", 72.664, 81.820], ["M9", 72.664, 119.820], ["M9", 72.664, 125.820],
-  ["M9", 72.664, 131.820], ["M9", 72.664, 169.820], ["M9", 72.664, 175.820], ["M9", 72.664, 181.820],
-  ["M9", 72.664, 219.820], ["M9", 72.664, 225.820], ["M9", 72.664, 231.820],
+  ["M9", 479.664, 19.820], ["M9", 479.664, 25.820], ["M9", 479.664, 31.820], ["M9", 479.664, 69.820],
+  ["M9", 479.664, 75.820], ["M9", 479.664, 81.820], ["M9", 479.664, 119.820], ["M9", 479.664, 125.820],
+  ["M9", 479.664, 131.820], ["M9", 479.664, 169.820], ["M9", 479.664, 175.820], ["M9", 479.664, 181.820],
+  ["M9", 479.664, 219.820], ["M9", 479.664, 225.820], ["M9", 479.664, 231.820], ["M9", 379.664, 19.820],
+  ["M9", 379.664, 25.820], ["M9", 379.664, 31.820], ["M9", 379.664, 69.820], ["M9", 379.664, 75.820],
+  ["M9", 379.664, 81.820], ["M9", 379.664, 119.820], ["M9", 379.664, 125.820], ["M9", 379.664, 131.820],
+  ["M9", 379.664, 169.820], ["M9", 379.664, 175.820], ["M9", 379.664, 181.820], ["M9", 379.664, 219.820],
+  ["M9", 379.664, 225.820], ["M9", 379.664, 231.820], ["M9", 279.664, 19.820], ["M9", 279.664, 25.820],
+  ["M9", 279.664, 31.820], ["M9", 279.664, 69.820], ["M9", 279.664, 75.820], ["M9", 279.664, 81.820],
+  ["M9", 279.664, 119.820], ["M9", 279.664, 125.820], ["M9", 279.664, 131.820], ["M9", 279.664, 169.820],
+  ["M9", 279.664, 175.820], ["M9", 279.664, 181.820], ["M9", 279.664, 219.820], ["M9", 279.664, 225.820],
+  ["M9", 279.664, 231.820], ["M9", 179.664, 19.820], ["M9", 179.664, 25.820], ["M9", 179.664, 31.820],
+  ["M9", 179.664, 69.820], ["M9", 179.664, 75.820], ["M9", 179.664, 81.820], ["M9", 179.664, 119.820],
+  ["M9", 179.664, 125.820], ["M9", 179.664, 131.820], ["M9", 179.664, 169.820], ["M9", 179.664, 175.820],
+  ["M9", 179.664, 181.820], ["M9", 179.664, 219.820], ["M9", 179.664, 225.820], ["M9", 179.664, 231.820],
+  ["M9", 79.664, 19.820], ["M9", 79.664, 25.820], ["M9", 79.664, 31.820], ["M9", 79.664, 69.820],
+  ["M9", 79.664, 75.820], ["M9", 79.664, 81.820], ["M9", 79.664, 119.820], ["M9", 79.664, 125.820],
+  ["M9", 79.664, 131.820], ["M9", 79.664, 169.820], ["M9", 79.664, 175.820], ["M9", 79.664, 181.820],
+  ["M9", 79.664, 219.820], ["M9", 79.664, 225.820], ["M9", 79.664, 231.820], ["M9", 473.664, 19.820],
+  ["M9", 473.664, 25.820], ["M9", 473.664, 31.820], ["M9", 473.664, 69.820], ["M9", 473.664, 75.820],
+  ["M9", 473.664, 81.820], ["M9", 473.664, 119.820], ["M9", 473.664, 125.820], ["M9", 473.664, 131.820],
+  ["M9", 473.664, 169.820], ["M9", 473.664, 175.820], ["M9", 473.664, 181.820], ["M9", 473.664, 219.820],
+  ["M9", 473.664, 225.820], ["M9", 473.664, 231.820], ["M9", 373.664, 19.820], ["M9", 373.664, 25.820],
+  ["M9", 373.664, 31.820], ["M9", 373.664, 69.820], ["M9", 373.664, 75.820], ["M9", 373.664, 81.820],
+  ["M9", 373.664, 119.820], ["M9", 373.664, 125.820], ["M9", 373.664, 131.820], ["M9", 373.664, 169.820],
+  ["M9", 373.664, 175.820], ["M9", 373.664, 181.820], ["M9", 373.664, 219.820], ["M9", 373.664, 225.820],
+  ["M9", 373.664, 231.820], ["M9", 273.664, 19.820], ["M9", 273.664, 25.820], ["M9", 273.664, 31.820],
+  ["M9", 273.664, 69.820], ["M9", 273.664, 75.820], ["M9", 273.664, 81.820], ["M9", 273.664, 119.820],
+  ["M9", 273.664, 125.820], ["M9", 273.664, 131.820], ["M9", 273.664, 169.820], ["M9", 273.664, 175.820],
+  ["M9", 273.664, 181.820], ["M9", 273.664, 219.820], ["M9", 273.664, 225.820], ["M9", 273.664, 231.820],
+  ["M9", 173.664, 19.820], ["M9", 173.664, 25.820], ["M9", 173.664, 31.820], ["M9", 173.664, 69.820],
+  ["M9", 173.664, 75.820], ["M9", 173.664, 81.820], ["M9", 173.664, 119.820], ["M9", 173.664, 125.820],
+  ["M9", 173.664, 131.820], ["M9", 173.664, 169.820], ["M9", 173.664, 175.820], ["M9", 173.664, 181.820],
+  ["M9", 173.664, 219.820], ["M9", 173.664, 225.820], ["M9", 173.664, 231.820], ["M9", 73.664, 19.820],
+  ["M9", 73.664, 25.820], ["M9", 73.664, 31.820], ["M9", 73.664, 69.820], ["M9", 73.664, 75.820],
+  ["M9", 73.664, 81.820], ["M9", 73.664, 119.820], ["M9", 73.664, 125.820], ["M9", 73.664, 131.820],
+  ["M9", 73.664, 169.820], ["M9", 73.664, 175.820], ["M9", 73.664, 181.820], ["M9", 73.664, 219.820],
+  ["M9", 73.664, 225.820], ["M9", 73.664, 231.820],
 ]
 sources.VSS = [
-  ["M9", 422.664, 19.820], ["M9", 422.664, 25.820], ["M9", 422.664, 31.820], ["M9", 422.664, 69.820],
-  ["M9", 422.664, 75.820], ["M9", 422.664, 81.820], ["M9", 422.664, 119.820], ["M9", 422.664, 125.820],
-  ["M9", 422.664, 131.820], ["M9", 422.664, 169.820], ["M9", 422.664, 175.820], ["M9", 422.664, 181.820],
-  ["M9", 422.664, 219.820], ["M9", 422.664, 225.820], ["M9", 422.664, 231.820], ["M9", 322.664, 19.820],
-  ["M9", 322.664, 25.820], ["M9", 322.664, 31.820], ["M9", 322.664, 69.820], ["M9", 322.664, 75.820],
-  ["M9", 322.664, 81.820], ["M9", 322.664, 119.820], ["M9", 322.664, 125.820], ["M9", 322.664, 131.820],
-  ["M9", 322.664, 169.820], ["M9", 322.664, 175.820], ["M9", 322.664, 181.820], ["M9", 322.664, 219.820],
-  ["M9", 322.664, 225.820], ["M9", 322.664, 231.820], ["M9", 222.664, 19.820], ["M9", 222.664, 25.820],
-  ["M9", 222.664, 31.820], ["M9", 222.664, 69.820], ["M9", 222.664, 75.820], ["M9", 222.664, 81.820],
-  ["M9", 222.664, 119.820], ["M9", 222.664, 125.820], ["M9", 222.664, 131.820], ["M9", 222.664, 169.820],
-  ["M9", 222.664, 175.820], ["M9", 222.664, 181.820], ["M9", 222.664, 219.820], ["M9", 222.664, 225.820],
-  ["M9", 222.664, 231.820], ["M9", 122.664, 19.820], ["M9", 122.664, 25.820], ["M9", 122.664, 31.820],
-  ["M9", 122.664, 69.820], ["M9", 122.664, 75.820], ["M9", 122.664, 81.820], ["M9", 122.664, 119.820],
-  ["M9", 122.664, 125.820], ["M9", 122.664, 131.820], ["M9", 122.664, 169.820], ["M9", 122.664, 175.820],
-  ["M9", 122.664, 181.820], ["M9", 122.664, 219.820], ["M9", 122.664, 225.820], ["M9", 122.664, 231.820],
-  ["M9", 22.664, 19.820], ["M9", 22.664, 25.820], ["M9", 22.664, 31.820], ["M9", 22.664, 69.820],
-  ["M9", 22.664, 75.820], ["M9", 22.664, 81.820], ["M9", 22.664, 119.820], ["M9", 22.664, 125.820],
-  ["M9", 22.664, 131.820], ["M9", 22.664, 169.820], ["M9", 22.664, 175.820], ["M9", 22.664, 181.820],
-  ["M9", 22.664, 219.820], ["M9", 22.664, 225.820], ["M9", 22.664, 231.820],
+  ["M9", 429.664, 19.820], ["M9", 429.664, 25.820], ["M9", 429.664, 31.820], ["M9", 429.664, 69.820],
+  ["M9", 429.664, 75.820], ["M9", 429.664, 81.820], ["M9", 429.664, 119.820], ["M9", 429.664, 125.820],
+  ["M9", 429.664, 131.820], ["M9", 429.664, 169.820], ["M9", 429.664, 175.820], ["M9", 429.664, 181.820],
+  ["M9", 429.664, 219.820], ["M9", 429.664, 225.820], ["M9", 429.664, 231.820], ["M9", 329.664, 19.820],
+  ["M9", 329.664, 25.820], ["M9", 329.664, 31.820], ["M9", 329.664, 69.820], ["M9", 329.664, 75.820],
+  ["M9", 329.664, 81.820], ["M9", 329.664, 119.820], ["M9", 329.664, 125.820], ["M9", 329.664, 131.820],
+  ["M9", 329.664, 169.820], ["M9", 329.664, 175.820], ["M9", 329.664, 181.820], ["M9", 329.664, 219.820],
+  ["M9", 329.664, 225.820], ["M9", 329.664, 231.820], ["M9", 229.664, 19.820], ["M9", 229.664, 25.820],
+  ["M9", 229.664, 31.820], ["M9", 229.664, 69.820], ["M9", 229.664, 75.820], ["M9", 229.664, 81.820],
+  ["M9", 229.664, 119.820], ["M9", 229.664, 125.820], ["M9", 229.664, 131.820], ["M9", 229.664, 169.820],
+  ["M9", 229.664, 175.820], ["M9", 229.664, 181.820], ["M9", 229.664, 219.820], ["M9", 229.664, 225.820],
+  ["M9", 229.664, 231.820], ["M9", 129.664, 19.820], ["M9", 129.664, 25.820], ["M9", 129.664, 31.820],
+  ["M9", 129.664, 69.820], ["M9", 129.664, 75.820], ["M9", 129.664, 81.820], ["M9", 129.664, 119.820],
+  ["M9", 129.664, 125.820], ["M9", 129.664, 131.820], ["M9", 129.664, 169.820], ["M9", 129.664, 175.820],
+  ["M9", 129.664, 181.820], ["M9", 129.664, 219.820], ["M9", 129.664, 225.820], ["M9", 129.664, 231.820],
+  ["M9", 29.664, 19.820], ["M9", 29.664, 25.820], ["M9", 29.664, 31.820], ["M9", 29.664, 69.820],
+  ["M9", 29.664, 75.820], ["M9", 29.664, 81.820], ["M9", 29.664, 119.820], ["M9", 29.664, 125.820],
+  ["M9", 29.664, 131.820], ["M9", 29.664, 169.820], ["M9", 29.664, 175.820], ["M9", 29.664, 181.820],
+  ["M9", 29.664, 219.820], ["M9", 29.664, 225.820], ["M9", 29.664, 231.820], ["M9", 423.664, 19.820],
+  ["M9", 423.664, 25.820], ["M9", 423.664, 31.820], ["M9", 423.664, 69.820], ["M9", 423.664, 75.820],
+  ["M9", 423.664, 81.820], ["M9", 423.664, 119.820], ["M9", 423.664, 125.820], ["M9", 423.664, 131.820],
+  ["M9", 423.664, 169.820], ["M9", 423.664, 175.820], ["M9", 423.664, 181.820], ["M9", 423.664, 219.820],
+  ["M9", 423.664, 225.820], ["M9", 423.664, 231.820], ["M9", 323.664, 19.820], ["M9", 323.664, 25.820],
+  ["M9", 323.664, 31.820], ["M9", 323.664, 69.820], ["M9", 323.664, 75.820], ["M9", 323.664, 81.820],
+  ["M9", 323.664, 119.820], ["M9", 323.664, 125.820], ["M9", 323.664, 131.820], ["M9", 323.664, 169.820],
+  ["M9", 323.664, 175.820], ["M9", 323.664, 181.820], ["M9", 323.664, 219.820], ["M9", 323.664, 225.820],
+  ["M9", 323.664, 231.820], ["M9", 223.664, 19.820], ["M9", 223.664, 25.820], ["M9", 223.664, 31.820],
+  ["M9", 223.664, 69.820], ["M9", 223.664, 75.820], ["M9", 223.664, 81.820], ["M9", 223.664, 119.820],
+  ["M9", 223.664, 125.820], ["M9", 223.664, 131.820], ["M9", 223.664, 169.820], ["M9", 223.664, 175.820],
+  ["M9", 223.664, 181.820], ["M9", 223.664, 219.820], ["M9", 223.664, 225.820], ["M9", 223.664, 231.820],
+  ["M9", 123.664, 19.820], ["M9", 123.664, 25.820], ["M9", 123.664, 31.820], ["M9", 123.664, 69.820],
+  ["M9", 123.664, 75.820], ["M9", 123.664, 81.820], ["M9", 123.664, 119.820], ["M9", 123.664, 125.820],
+  ["M9", 123.664, 131.820], ["M9", 123.664, 169.820], ["M9", 123.664, 175.820], ["M9", 123.664, 181.820],
+  ["M9", 123.664, 219.820], ["M9", 123.664, 225.820], ["M9", 123.664, 231.820], ["M9", 23.664, 19.820],
+  ["M9", 23.664, 25.820], ["M9", 23.664, 31.820], ["M9", 23.664, 69.820], ["M9", 23.664, 75.820],
+  ["M9", 23.664, 81.820], ["M9", 23.664, 119.820], ["M9", 23.664, 125.820], ["M9", 23.664, 131.820],
+  ["M9", 23.664, 169.820], ["M9", 23.664, 175.820], ["M9", 23.664, 181.820], ["M9", 23.664, 219.820],
+  ["M9", 23.664, 225.820], ["M9", 23.664, 231.820],
 ]

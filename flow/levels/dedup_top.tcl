@@ -55,11 +55,12 @@ set supply_pin_layers {}
 set power_straps [lreplace $power_straps [lsearch -index 0 $power_straps M5] [lsearch -index 0 $power_straps M5] \
   {M5 0.12 0.072 2.7 0.300}]
 # Each lane draws about 77 mA through the top grid. M8 and M9 carry no
-# signals, so M9 is as wide as a bump pad and M8 is nearly solid, in straps
-# of its 2 um maximum width, before the current reaches the M7 straps.
+# signals, so both are nearly solid in straps of their 2 um maximum width:
+# three M9 straps under each bump pad, and M8 on a 6 um pitch.
 lappend power_straps {M7 0.544 1.6 10.8 2.0} {M8 2.0 1.0 6.0 4.0}
 set bump_pitch 50.0
-set bump_strap_width 10.0
+set bump_strap_width 2.0
+set bump_strap_shifts {-3.0 0.0 3.0}
 lappend power_connects {M6 M7 {0.34 0.08}} {M7 M8} {M8 M9 0.114}
 # Sign-off feeds a partition's current into its M6 pins at their middles, so
 # the M7 straps over the partitions stand at half the core pitch to reach

@@ -21,9 +21,12 @@ top's logic and `u_chunker` in its middle, and the east strip with the
 descriptor output stage. `make picture-dedup_top` draws it.
 
 **`dedup_top` is not signed off.** Both partitions pass the whole sign-off
-run. The top's whole run fails three checks: static IR drop (3.10%, 2%
+run. The top's whole run failed three checks: static IR drop (3.10%, 2%
 allowed), DRC (M9 straps wider than the deck's 2 um) and setup in scan mode
-on `scan_en` (-45 ps). Every other check passes. `signoff/pending` lists
+on `scan_en` (-45 ps). Every other check passed. The M9 straps were then
+split into 2 um straps; on that layout (commit `M9_COMMIT`) DRC, routing and
+the grid pass, setup in scan mode still misses by 45 ps and the IR drop
+reads 3.30%, in a run of those checks alone. `signoff/pending` lists
 each miss with its figure.
 
 ## Targets
@@ -48,7 +51,7 @@ the top.
 | channels | at most 12 um | 11.93 um | `make check-floorplan` |
 | SLVT share | at most 25% per level | 2.8% chunker, 8.9% hash_lane, 7.2% top | `make check-measures` |
 | routing layers | M1 to M6 in partitions, M7 at the top | as set; routing check clean | sign-off `routing` |
-| static IR drop | 1% per partition, 2% at the top | 0.58% chunker, 0.63% hash_lane, 3.10% (miss) top | sign-off `ir` |
+| static IR drop | 1% per partition, 2% at the top | 0.58% chunker, 0.63% hash_lane, 3.10% (miss) top; 3.30% after the M9 split | sign-off `ir` |
 | clock slew | ASAP7 limit | 33 ps chunker, 35 ps hash_lane, 34 ps top | sign-off `clocks` |
 | test muxes on SRAM pins | at most one 2-input mux | one on every pin of all 22 SRAMs | `make check-measures` |
 | March C- | all 22 macros within 20,000 cycles | 2,579 cycles, all 22 fail bits seen on the final netlists | `make check-mbist MBIST_STAGE=final` |
@@ -67,7 +70,7 @@ The project's sign-off is the machine's `signoff` command, configured in
 |---|---|---|
 | `chunker` | SIGNOFF PASS, 27 checks | none |
 | `hash_lane` | SIGNOFF PASS, 27 checks | none |
-| `dedup_top` | SIGNOFF FAIL, 26 checks pass | ir 3.10% against 2%; drc: M9.W.5, 10 straps over 2 um; slack: setup in scan mode -45 ps on `scan_en`, 22 ends |
+| `dedup_top` | SIGNOFF FAIL, 26 checks pass | ir 3.10% against 2%; drc: M9.W.5, 10 straps over 2 um (passes after the M9 split); slack: setup in scan mode -45 ps on `scan_en`, 22 ends |
 
 `signoff/pending` lists every open miss with its figure. Checks that the
 command does not make are the project's own, in `scripts/checks`
