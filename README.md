@@ -24,7 +24,7 @@ descriptor output stage. `make picture-dedup_top` draws it.
 run. The top's whole run failed three checks: static IR drop (3.10%, 2%
 allowed), DRC (M9 straps wider than the deck's 2 um) and setup in scan mode
 on `scan_en` (-45 ps). Every other check passed. The M9 straps were then
-split into 2 um straps; on that layout (commit `M9_COMMIT`) DRC, routing and
+split into 2 um straps; on that layout (commit `7b24c0c`) DRC, routing and
 the grid pass, setup in scan mode still misses by 45 ps and the IR drop
 reads 3.30%, in a run of those checks alone. `signoff/pending` lists
 each miss with its figure.
