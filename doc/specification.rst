@@ -671,17 +671,16 @@ Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so top
 nets that run east to west stay in the spine or the channels.
 
 The top grid is M8 and M9 straps fed from bumps on a 50 um pitch, alternating
-VDD and VSS by column, with stacked vias to the partitions' M6 pins and to
-the spine. Each lane draws about 77 mA through it, so M9 is 10 um wide under
-each bump column and M8 is nearly solid (2 um straps, the layer's widest, on
-a 6 um pitch), and the spine's M5 straps stand at 2.7 um, half the
-partitions' pitch, because the current of its dense logic runs along thin M1
-and M2 rails. Sign-off feeds each bump's strap at three points under a 16 um
-pad.
-Each partition has M1 rails and M5 and M6 straps. The 3% static IR drop is
-shared out as 2% for the top and 1% for each partition, because the drops
-add. Sign-off adds 5 mW for each 256x128, 3 mW for each 64x256 and 1 mW for
-each 64x28 SRAM.
+VDD and VSS by column, with stacked vias to the partitions' M6 pins and to the
+spine. Each lane draws about 77 mA through it, so each bump column has three 2
+um M9 straps 3 um apart and M8 is nearly solid (2 um straps on a 6 um pitch),
+2 um being the widest that M8 and M9 allow, and the spine's M5 straps stand at
+2.7 um, half the partitions' pitch, because the current of its dense logic
+runs along thin M1 and M2 rails. Sign-off feeds each bump's strap at three
+points under a 16 um pad. Each partition has M1 rails and M5 and M6 straps.
+The 3% static IR drop is shared out as 2% for the top and 1% for each
+partition, because the drops add. Sign-off adds 5 mW for each 256x128, 3 mW
+for each 64x256 and 1 mW for each 64x28 SRAM.
 
 The flow starts from RVT and LVT cells and lets repair use SLVT, which must
 stay at most 25% of the cells at every level.
