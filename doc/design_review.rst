@@ -151,7 +151,7 @@ The status column says how far the covering test or run has got:
      - These three are exempt. ``scan_en`` is a buffered tree timed in scan
        mode.
      - Scan shift simulation through every chain, with capture.
-     - not written
+     - passed on the final netlists of every level
    * - DR-12
      - minor
      - Reset synchronizer flops need an asynchronous clear, and no ASAP7 scan
@@ -169,8 +169,10 @@ The status column says how far the covering test or run has got:
        and fails at SS by 18 ps.
      - Flat timing of setup and hold at both SS and FF, in all three modes,
        with extracted parasitics and 5% OCV. Hold repair at both corners.
-     - Flat timing script.
-     - not written
+     - Flat timing script (``make check-flat-timing``), every mode at SS
+       and FF with each level's extracted parasitics.
+     - run on the final layouts: hold met at SS (+32.7 ps) and FF
+       (+7.7 ps) in every mode; setup misses listed
    * - R2-2
      - serious
      - The chunker's bypass hands on the state of a dropped page or misses a
