@@ -41,7 +41,7 @@ $(LEVELS:%=pdn-%): pdn-%: floorplan-%
 
 $(LEVELS:%=place-%): place-%: pdn-%
 	$(STAGE) --name "place $*" --dir $(BUILD)/$*/place --outputs $*.odb $*.def $*.v $*.chains \
-	  --inputs flow/place.tcl flow/scan_stitch.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) \
+	  --inputs flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) \
 	    $(BUILD)/$*/pdn/$*.odb -- \
 	  $(RUN_PNR) flow/place.tcl
 

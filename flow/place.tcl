@@ -30,11 +30,16 @@ proc cell_count {} {
 }
 
 # GLOBAL PLACEMENT
+# Timing-driven placement buffers nets as it goes. scan_en is kept from it, and
+# gets its own tree once its loads have their places.
 set_dont_use $slvt_cells
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
+unset_dont_touch [get_nets scan_en]
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
+source flow/fanout_tree.tcl
 
 # FENCES
 # The fences have held their cells together through global placement. The
@@ -63,8 +68,12 @@ if {$block_masters ne {}} {
 # a buffer, so the pin gets its own.
 unset_case_analysis [get_ports scan_en]
 set scan_enable_pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
-insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port -net_name scan_en_tree \
-  -location [list [microns [$scan_enable_pin xCenter]] [microns [$scan_enable_pin yCenter]]]
+set scan_enable_buffer [insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port \
+  -net_name scan_en_tree \
+  -location [list [microns [$scan_enable_pin xCenter]] [microns [$scan_enable_pin yCenter]]]]
+# The port buffer drives a balanced tree, which repair may not change.
+set scan_enable_net [[[$block findInst [get_full_name $scan_enable_buffer]] findITerm Y] getNet]
+build_fanout_tree [$scan_enable_net getName] {*}$scan_enable_tree scan_en_tree
 estimate_parasitics -placement
 repair_electrical
 read_constraints

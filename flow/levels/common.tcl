@@ -27,6 +27,10 @@ set macro_power_connects {{M4 M5} {M5 M6}}
 
 # SCAN
 set scan_chain_limit 350
+# scan_en's tree: up to 16 scan flops on each leaf buffer and 4 buffers on
+# each buffer above, stronger towards the root, so that 8,000 flops sit five
+# stages deep.
+set scan_enable_tree {16 BUFx4_ASAP7_75t_R 4 {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}}
 set sync_first_stages {*.meta*}
 
 # PORTS
