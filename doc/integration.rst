@@ -3,10 +3,12 @@ Integration notes
 
 ``dedup_top`` is delivered as a hard macro for ASAP7 of 505.328 x 251.640 um,
 the outline at RTL freeze. Signals route on M1 to M7 inside it. Power comes in
-on M9 straps, three of 2 um under each bump column, that the chip's bumps feed
-on a 50 um pitch, alternating VDD and VSS by column. The IR drop figures
-assume pads of 16 um that touch the strap over their length (the bump
-positions are in ``signoff/dedup_top.toml``). The chip owns every layer above
+on M9 straps, four of 2 um under each bump column (VSS, VDD, VDD, VSS), that
+the chip's bumps feed on a 50 um pitch, with VDD and VSS bumps in a
+checkerboard: VDD where the column and row numbers, counted from the south
+west bump, add up to an even number. The IR drop figures assume pads of
+16 um that touch the straps over their length (the bump positions are in
+``signoff/dedup_top.toml``). The chip owns every layer above
 M9. Ports, registers and their timing rules are defined in *Interface of
 dedup_top*, and the design in the specification.
 

@@ -499,7 +499,13 @@ flops each.
 The 157 chains come out to ``scan_in`` and ``scan_out`` on the south edge.
 Scan ports stand in the RTL with outputs tied low, and the flow stitches them
 by location after the first global placement. ``scan_en`` reaches every level
-unflopped, as a buffered tree timed in scan mode.
+unflopped, as a buffered tree timed in scan mode. The flow builds that tree
+itself once the flops are placed (``flow/fanout_tree.tcl``): the loads are
+halved across their longer extent until each group fits one buffer (16 flops
+on a leaf, 8 buffers above), so every flop sits three or four buffers from
+the pin. Left to timing repair, which sees ``scan_en`` untimed in the func
+constraints, the net became a chain of 14 buffers in a lane and 33 at the top,
+about 1.5 ns each, longer than the half scan period that the tester leaves.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -670,14 +676,26 @@ Layers and power
 Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so top
 nets that run east to west stay in the spine or the channels.
 
-The top grid is M8 and M9 straps fed from bumps on a 50 um pitch, alternating
-VDD and VSS by column, with stacked vias to the partitions' M6 pins and to the
-spine. Each lane draws about 77 mA through it, so each bump column has three 2
-um M9 straps 3 um apart and M8 is nearly solid (2 um straps on a 6 um pitch),
-2 um being the widest that M8 and M9 allow, and the spine's M5 straps stand at
-2.7 um, half the partitions' pitch, because the current of its dense logic
-runs along thin M1 and M2 rails. Sign-off feeds each bump's strap at three
-points under a 16 um pad. Each partition has M1 rails and M5 and M6 straps.
+The top grid is M8 and M9 straps fed from bumps on a 50 um pitch, with VDD
+and VSS bumps in a checkerboard, so that every column carries straps of both
+nets and no point lies more than 25 um across from a strap of either net.
+Stacked vias join the grid to the partitions' M6 pins and to the spine. Each
+lane draws about 77 mA through it, so each bump column has four 2 um M9
+straps (VSS, VDD, VDD, VSS, 1.2 um apart, laid by one stripe command, since
+the grid generator silently dropped straps of separate commands a few microns
+apart), and M8 is nearly solid (2 um straps on a 6 um pitch), 2 um being the
+widest that M8 and M9 allow. The spine's M5 straps stand at 2.7 um, half the
+partitions' pitch, because the current of its dense logic runs along thin M1
+and M2 rails. Sign-off feeds each bump's straps at three points under a 16 um
+pad. Each partition has M1 rails, M5 straps and M6 straps, which are its
+supply pins.
+
+Sign-off feeds a partition's whole current into the middle of each of its M6
+pins. From there it runs along the pin and climbs through the top's M7 to M8
+before it can spread, so the partitions' M6 pins are 0.544 um wide, the
+widest that M6 allows, and the top's M7 straps over the partitions stand on a
+2.7 um pitch. M6 pins on a 3.6 um pitch as well took the lane's M6 to 56% use
+on global routes and its setup to -78 ps, so they keep the 5.4 um pitch.
 The 3% static IR drop is shared out as 2% for the top and 1% for each
 partition, because the drops add. Sign-off adds 5 mW for each 256x128, 3 mW
 for each 64x256 and 1 mW for each 64x28 SRAM.

@@ -39,9 +39,11 @@ foreach strap $power_straps {
 }
 
 # BUMP STRAPS
-# M9 straps under each bump column, VDD and VSS in turn, with the array
-# centred on the die. The deck allows M9 2 um wide at most, so each column
-# has several straps side by side.
+# M9 straps under each bump column, with the array centred on the die. VDD and
+# VSS bumps alternate along each row and each column, so every column carries
+# straps of both nets, and no point of a partition lies more than half a bump
+# pitch across from a strap of either net. The deck allows M9 2 um wide at
+# most, so each column has several straps side by side.
 if {[info exists bump_pitch]} {
   set die_width [microns [[$block getDieArea] dx]]
   set die_height [microns [[$block getDieArea] dy]]
@@ -49,11 +51,11 @@ if {[info exists bump_pitch]} {
   set rows [expr {int($die_height / $bump_pitch)}]
   set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
   set first_row [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
-  foreach shift $bump_strap_shifts {
-    add_pdn_stripe -grid core -layer M9 -width $bump_strap_width \
-      -spacing [expr {$bump_pitch - $bump_strap_width}] -pitch [expr {2 * $bump_pitch}] \
-      -offset [expr {$first_column + $shift - $bump_strap_width / 2}]
-  }
+  # One stripe command lays all the straps of a column. Straps from separate
+  # commands within a few microns of each other were dropped without a word.
+  add_pdn_stripe -grid core -layer M9 -nets $bump_strap_nets -width $bump_strap_width \
+    -spacing $bump_strap_spacing -pitch $bump_pitch \
+    -offset [expr {$first_column - ([llength $bump_strap_nets] - 1) * ($bump_strap_width + $bump_strap_spacing) / 2}]
 }
 add_connects core $power_connects
 
@@ -82,20 +84,25 @@ if {$block_masters ne {}} {
 pdngen
 
 # BUMPS
-# Each bump stands on the centre line of its strap as pdngen built it, at the
-# rows of the bump array. Sign-off feeds the grid at these points.
+# Each bump stands on the centre lines of its net's straps in its column, at
+# the rows of the bump array: VDD where column and row add up to an even
+# number, VSS where odd. Sign-off feeds the grid at these points.
 if {[info exists bump_pitch]} {
   set bumps [open $stage_dir/bumps.tsv w]
   puts $bumps "net\tlayer\tx_um\ty_um"
   set count 0
-  foreach net_name {VDD VSS} {
+  foreach net_name {VDD VSS} parity {0 1} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach wire [$swire getWires] {
         if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
           continue
         }
         set x [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+        set column [expr {int(round(($x - $first_column) / $bump_pitch))}]
         for {set row 0} {$row < $rows} {incr row} {
+          if {($column + $row) % 2 != $parity} {
+            continue
+          }
           puts $bumps [format "%s\tM9\t%.3f\t%.3f" $net_name $x [expr {$first_row + $row * $bump_pitch}]]
           incr count
         }

@@ -6,13 +6,13 @@ import re
 import sys
 
 BEGIN = "# POWER\n"
-# A bump pad of 16 um touches its M9 strap over its whole length, so each
-# bump feeds the strap at its centre and 6 um either side.
+# A bump pad of 16 um touches its net's M9 straps over its whole length, so
+# each bump feeds each of them at its centre and 6 um either side.
 PAD_POINTS = [-6.0, 0.0, 6.0]
 HEADER = """# POWER
 # Written by scripts/power_sources.py from the power grid stage's bumps.tsv
-# (make power-sources). Three feed points under each 16 um bump pad, on the
-# M9 strap of its column; the columns alternate VDD and VSS.
+# (make power-sources). Three feed points under each 16 um bump pad, on each
+# M9 strap of its net in its column; VDD and VSS bumps form a checkerboard.
 [power]
 """
 

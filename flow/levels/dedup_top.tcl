@@ -46,7 +46,8 @@ set pin_sides {
 }
 
 # POWER
-# M9 lies under the bump columns, 50 um apart and alternating VDD and VSS.
+# M9 lies under the bump columns, 50 um apart, with VDD and VSS bumps in a
+# checkerboard.
 # The partitions' M6 pins join the grid through the M7 straps over them.
 set supply_pin_layers {}
 # The spine draws most of the top's current on thin M1 and M2 rails, whose
@@ -56,16 +57,19 @@ set power_straps [lreplace $power_straps [lsearch -index 0 $power_straps M5] [ls
   {M5 0.12 0.072 2.7 0.300}]
 # Each lane draws about 77 mA through the top grid. M8 and M9 carry no
 # signals, so both are nearly solid in straps of their 2 um maximum width:
-# three M9 straps under each bump pad, and M8 on a 6 um pitch.
+# four M9 straps under each bump pad, VSS, VDD, VDD, VSS, and M8 on a 6 um
+# pitch.
 lappend power_straps {M7 0.544 1.6 10.8 2.0} {M8 2.0 1.0 6.0 4.0}
 set bump_pitch 50.0
 set bump_strap_width 2.0
-set bump_strap_shifts {-3.0 0.0 3.0}
+set bump_strap_spacing 1.2
+set bump_strap_nets {VSS VDD VDD VSS}
 lappend power_connects {M6 M7 {0.34 0.08}} {M7 M8} {M8 M9 0.114}
-# Sign-off feeds a partition's current into its M6 pins at their middles, so
-# the M7 straps over the partitions stand at half the core pitch to reach
-# them within 2.7 um.
-set block_power_straps {{M7 0.544 1.6 5.4 2.0}}
+# Sign-off feeds a partition's current into its M6 pins at their middles,
+# from where it must climb to M8 to spread, so the M7 straps over the
+# partitions stand on a 2.7 um pitch, a pair for every half of the
+# partitions' strap pitch.
+set block_power_straps {{M7 0.544 0.8 2.7 2.0}}
 set block_power_connects {{M6 M7 {0.34 0.08}} {M7 M8}}
 
 # ROUTING

@@ -5,8 +5,14 @@ set core_margin 1.08
 set block_masters {}
 
 # POWER
-# The M6 straps are the supply pins that the top reaches from above.
+# The M6 straps are the supply pins that the top reaches from above. Sign-off
+# feeds a partition's whole current into the middle of each of these pins, from
+# where it runs along them to the top's straps, so they are of M6's widest
+# allowed width, 0.544 um. A 3.6 um pitch took the lane's M6 to 56% use on
+# global routes and its setup to -78 ps, so they keep the 5.4 um pitch.
 set supply_pin_layers {M6}
+set power_straps [lreplace $power_straps [lsearch -index 0 $power_straps M6] [lsearch -index 0 $power_straps M6] \
+  {M6 0.544 0.096 5.4 0.513}]
 
 # CLOCK TREE
 # Both partitions pad their trees to one mean latency at the slow corner,
