@@ -92,86 +92,86 @@ reason = "only bit 0 of CONTROL and bits 3 and 4 of STATUS can be written; every
 
 # POWER
 # Written by scripts/power_sources.py from the power grid stage's bumps.tsv
-# (make power-sources). Three feed points under each 16 um bump pad, on the
-# M9 strap of its column; the columns alternate VDD and VSS.
+# (make power-sources). Three feed points under each 16 um bump pad, on each
+# M9 strap of its net in its column; VDD and VSS bumps form a checkerboard.
 [power]
 sources.VDD = [
-  ["M9", 479.664, 19.820], ["M9", 479.664, 25.820], ["M9", 479.664, 31.820], ["M9", 479.664, 69.820],
-  ["M9", 479.664, 75.820], ["M9", 479.664, 81.820], ["M9", 479.664, 119.820], ["M9", 479.664, 125.820],
-  ["M9", 479.664, 131.820], ["M9", 479.664, 169.820], ["M9", 479.664, 175.820], ["M9", 479.664, 181.820],
-  ["M9", 479.664, 219.820], ["M9", 479.664, 225.820], ["M9", 479.664, 231.820], ["M9", 379.664, 19.820],
-  ["M9", 379.664, 25.820], ["M9", 379.664, 31.820], ["M9", 379.664, 69.820], ["M9", 379.664, 75.820],
-  ["M9", 379.664, 81.820], ["M9", 379.664, 119.820], ["M9", 379.664, 125.820], ["M9", 379.664, 131.820],
-  ["M9", 379.664, 169.820], ["M9", 379.664, 175.820], ["M9", 379.664, 181.820], ["M9", 379.664, 219.820],
-  ["M9", 379.664, 225.820], ["M9", 379.664, 231.820], ["M9", 279.664, 19.820], ["M9", 279.664, 25.820],
-  ["M9", 279.664, 31.820], ["M9", 279.664, 69.820], ["M9", 279.664, 75.820], ["M9", 279.664, 81.820],
-  ["M9", 279.664, 119.820], ["M9", 279.664, 125.820], ["M9", 279.664, 131.820], ["M9", 279.664, 169.820],
-  ["M9", 279.664, 175.820], ["M9", 279.664, 181.820], ["M9", 279.664, 219.820], ["M9", 279.664, 225.820],
-  ["M9", 279.664, 231.820], ["M9", 179.664, 19.820], ["M9", 179.664, 25.820], ["M9", 179.664, 31.820],
-  ["M9", 179.664, 69.820], ["M9", 179.664, 75.820], ["M9", 179.664, 81.820], ["M9", 179.664, 119.820],
-  ["M9", 179.664, 125.820], ["M9", 179.664, 131.820], ["M9", 179.664, 169.820], ["M9", 179.664, 175.820],
-  ["M9", 179.664, 181.820], ["M9", 179.664, 219.820], ["M9", 179.664, 225.820], ["M9", 179.664, 231.820],
-  ["M9", 79.664, 19.820], ["M9", 79.664, 25.820], ["M9", 79.664, 31.820], ["M9", 79.664, 69.820],
-  ["M9", 79.664, 75.820], ["M9", 79.664, 81.820], ["M9", 79.664, 119.820], ["M9", 79.664, 125.820],
-  ["M9", 79.664, 131.820], ["M9", 79.664, 169.820], ["M9", 79.664, 175.820], ["M9", 79.664, 181.820],
-  ["M9", 79.664, 219.820], ["M9", 79.664, 225.820], ["M9", 79.664, 231.820], ["M9", 473.664, 19.820],
-  ["M9", 473.664, 25.820], ["M9", 473.664, 31.820], ["M9", 473.664, 69.820], ["M9", 473.664, 75.820],
-  ["M9", 473.664, 81.820], ["M9", 473.664, 119.820], ["M9", 473.664, 125.820], ["M9", 473.664, 131.820],
-  ["M9", 473.664, 169.820], ["M9", 473.664, 175.820], ["M9", 473.664, 181.820], ["M9", 473.664, 219.820],
-  ["M9", 473.664, 225.820], ["M9", 473.664, 231.820], ["M9", 373.664, 19.820], ["M9", 373.664, 25.820],
-  ["M9", 373.664, 31.820], ["M9", 373.664, 69.820], ["M9", 373.664, 75.820], ["M9", 373.664, 81.820],
-  ["M9", 373.664, 119.820], ["M9", 373.664, 125.820], ["M9", 373.664, 131.820], ["M9", 373.664, 169.820],
-  ["M9", 373.664, 175.820], ["M9", 373.664, 181.820], ["M9", 373.664, 219.820], ["M9", 373.664, 225.820],
-  ["M9", 373.664, 231.820], ["M9", 273.664, 19.820], ["M9", 273.664, 25.820], ["M9", 273.664, 31.820],
-  ["M9", 273.664, 69.820], ["M9", 273.664, 75.820], ["M9", 273.664, 81.820], ["M9", 273.664, 119.820],
-  ["M9", 273.664, 125.820], ["M9", 273.664, 131.820], ["M9", 273.664, 169.820], ["M9", 273.664, 175.820],
-  ["M9", 273.664, 181.820], ["M9", 273.664, 219.820], ["M9", 273.664, 225.820], ["M9", 273.664, 231.820],
-  ["M9", 173.664, 19.820], ["M9", 173.664, 25.820], ["M9", 173.664, 31.820], ["M9", 173.664, 69.820],
-  ["M9", 173.664, 75.820], ["M9", 173.664, 81.820], ["M9", 173.664, 119.820], ["M9", 173.664, 125.820],
-  ["M9", 173.664, 131.820], ["M9", 173.664, 169.820], ["M9", 173.664, 175.820], ["M9", 173.664, 181.820],
-  ["M9", 173.664, 219.820], ["M9", 173.664, 225.820], ["M9", 173.664, 231.820], ["M9", 73.664, 19.820],
-  ["M9", 73.664, 25.820], ["M9", 73.664, 31.820], ["M9", 73.664, 69.820], ["M9", 73.664, 75.820],
-  ["M9", 73.664, 81.820], ["M9", 73.664, 119.820], ["M9", 73.664, 125.820], ["M9", 73.664, 131.820],
-  ["M9", 73.664, 169.820], ["M9", 73.664, 175.820], ["M9", 73.664, 181.820], ["M9", 73.664, 219.820],
-  ["M9", 73.664, 225.820], ["M9", 73.664, 231.820],
+  ["M9", 479.264, 69.820], ["M9", 479.264, 75.820], ["M9", 479.264, 81.820], ["M9", 479.264, 169.820],
+  ["M9", 479.264, 175.820], ["M9", 479.264, 181.820], ["M9", 476.064, 69.820], ["M9", 476.064, 75.820],
+  ["M9", 476.064, 81.820], ["M9", 476.064, 169.820], ["M9", 476.064, 175.820], ["M9", 476.064, 181.820],
+  ["M9", 429.264, 19.820], ["M9", 429.264, 25.820], ["M9", 429.264, 31.820], ["M9", 429.264, 119.820],
+  ["M9", 429.264, 125.820], ["M9", 429.264, 131.820], ["M9", 429.264, 219.820], ["M9", 429.264, 225.820],
+  ["M9", 429.264, 231.820], ["M9", 426.064, 19.820], ["M9", 426.064, 25.820], ["M9", 426.064, 31.820],
+  ["M9", 426.064, 119.820], ["M9", 426.064, 125.820], ["M9", 426.064, 131.820], ["M9", 426.064, 219.820],
+  ["M9", 426.064, 225.820], ["M9", 426.064, 231.820], ["M9", 379.264, 69.820], ["M9", 379.264, 75.820],
+  ["M9", 379.264, 81.820], ["M9", 379.264, 169.820], ["M9", 379.264, 175.820], ["M9", 379.264, 181.820],
+  ["M9", 376.064, 69.820], ["M9", 376.064, 75.820], ["M9", 376.064, 81.820], ["M9", 376.064, 169.820],
+  ["M9", 376.064, 175.820], ["M9", 376.064, 181.820], ["M9", 329.264, 19.820], ["M9", 329.264, 25.820],
+  ["M9", 329.264, 31.820], ["M9", 329.264, 119.820], ["M9", 329.264, 125.820], ["M9", 329.264, 131.820],
+  ["M9", 329.264, 219.820], ["M9", 329.264, 225.820], ["M9", 329.264, 231.820], ["M9", 326.064, 19.820],
+  ["M9", 326.064, 25.820], ["M9", 326.064, 31.820], ["M9", 326.064, 119.820], ["M9", 326.064, 125.820],
+  ["M9", 326.064, 131.820], ["M9", 326.064, 219.820], ["M9", 326.064, 225.820], ["M9", 326.064, 231.820],
+  ["M9", 279.264, 69.820], ["M9", 279.264, 75.820], ["M9", 279.264, 81.820], ["M9", 279.264, 169.820],
+  ["M9", 279.264, 175.820], ["M9", 279.264, 181.820], ["M9", 276.064, 69.820], ["M9", 276.064, 75.820],
+  ["M9", 276.064, 81.820], ["M9", 276.064, 169.820], ["M9", 276.064, 175.820], ["M9", 276.064, 181.820],
+  ["M9", 229.264, 19.820], ["M9", 229.264, 25.820], ["M9", 229.264, 31.820], ["M9", 229.264, 119.820],
+  ["M9", 229.264, 125.820], ["M9", 229.264, 131.820], ["M9", 229.264, 219.820], ["M9", 229.264, 225.820],
+  ["M9", 229.264, 231.820], ["M9", 226.064, 19.820], ["M9", 226.064, 25.820], ["M9", 226.064, 31.820],
+  ["M9", 226.064, 119.820], ["M9", 226.064, 125.820], ["M9", 226.064, 131.820], ["M9", 226.064, 219.820],
+  ["M9", 226.064, 225.820], ["M9", 226.064, 231.820], ["M9", 179.264, 69.820], ["M9", 179.264, 75.820],
+  ["M9", 179.264, 81.820], ["M9", 179.264, 169.820], ["M9", 179.264, 175.820], ["M9", 179.264, 181.820],
+  ["M9", 176.064, 69.820], ["M9", 176.064, 75.820], ["M9", 176.064, 81.820], ["M9", 176.064, 169.820],
+  ["M9", 176.064, 175.820], ["M9", 176.064, 181.820], ["M9", 129.264, 19.820], ["M9", 129.264, 25.820],
+  ["M9", 129.264, 31.820], ["M9", 129.264, 119.820], ["M9", 129.264, 125.820], ["M9", 129.264, 131.820],
+  ["M9", 129.264, 219.820], ["M9", 129.264, 225.820], ["M9", 129.264, 231.820], ["M9", 126.064, 19.820],
+  ["M9", 126.064, 25.820], ["M9", 126.064, 31.820], ["M9", 126.064, 119.820], ["M9", 126.064, 125.820],
+  ["M9", 126.064, 131.820], ["M9", 126.064, 219.820], ["M9", 126.064, 225.820], ["M9", 126.064, 231.820],
+  ["M9", 79.264, 69.820], ["M9", 79.264, 75.820], ["M9", 79.264, 81.820], ["M9", 79.264, 169.820],
+  ["M9", 79.264, 175.820], ["M9", 79.264, 181.820], ["M9", 76.064, 69.820], ["M9", 76.064, 75.820],
+  ["M9", 76.064, 81.820], ["M9", 76.064, 169.820], ["M9", 76.064, 175.820], ["M9", 76.064, 181.820],
+  ["M9", 29.264, 19.820], ["M9", 29.264, 25.820], ["M9", 29.264, 31.820], ["M9", 29.264, 119.820],
+  ["M9", 29.264, 125.820], ["M9", 29.264, 131.820], ["M9", 29.264, 219.820], ["M9", 29.264, 225.820],
+  ["M9", 29.264, 231.820], ["M9", 26.064, 19.820], ["M9", 26.064, 25.820], ["M9", 26.064, 31.820],
+  ["M9", 26.064, 119.820], ["M9", 26.064, 125.820], ["M9", 26.064, 131.820], ["M9", 26.064, 219.820],
+  ["M9", 26.064, 225.820], ["M9", 26.064, 231.820],
 ]
 sources.VSS = [
-  ["M9", 429.664, 19.820], ["M9", 429.664, 25.820], ["M9", 429.664, 31.820], ["M9", 429.664, 69.820],
-  ["M9", 429.664, 75.820], ["M9", 429.664, 81.820], ["M9", 429.664, 119.820], ["M9", 429.664, 125.820],
-  ["M9", 429.664, 131.820], ["M9", 429.664, 169.820], ["M9", 429.664, 175.820], ["M9", 429.664, 181.820],
-  ["M9", 429.664, 219.820], ["M9", 429.664, 225.820], ["M9", 429.664, 231.820], ["M9", 329.664, 19.820],
-  ["M9", 329.664, 25.820], ["M9", 329.664, 31.820], ["M9", 329.664, 69.820], ["M9", 329.664, 75.820],
-  ["M9", 329.664, 81.820], ["M9", 329.664, 119.820], ["M9", 329.664, 125.820], ["M9", 329.664, 131.820],
-  ["M9", 329.664, 169.820], ["M9", 329.664, 175.820], ["M9", 329.664, 181.820], ["M9", 329.664, 219.820],
-  ["M9", 329.664, 225.820], ["M9", 329.664, 231.820], ["M9", 229.664, 19.820], ["M9", 229.664, 25.820],
-  ["M9", 229.664, 31.820], ["M9", 229.664, 69.820], ["M9", 229.664, 75.820], ["M9", 229.664, 81.820],
-  ["M9", 229.664, 119.820], ["M9", 229.664, 125.820], ["M9", 229.664, 131.820], ["M9", 229.664, 169.820],
-  ["M9", 229.664, 175.820], ["M9", 229.664, 181.820], ["M9", 229.664, 219.820], ["M9", 229.664, 225.820],
-  ["M9", 229.664, 231.820], ["M9", 129.664, 19.820], ["M9", 129.664, 25.820], ["M9", 129.664, 31.820],
-  ["M9", 129.664, 69.820], ["M9", 129.664, 75.820], ["M9", 129.664, 81.820], ["M9", 129.664, 119.820],
-  ["M9", 129.664, 125.820], ["M9", 129.664, 131.820], ["M9", 129.664, 169.820], ["M9", 129.664, 175.820],
-  ["M9", 129.664, 181.820], ["M9", 129.664, 219.820], ["M9", 129.664, 225.820], ["M9", 129.664, 231.820],
-  ["M9", 29.664, 19.820], ["M9", 29.664, 25.820], ["M9", 29.664, 31.820], ["M9", 29.664, 69.820],
-  ["M9", 29.664, 75.820], ["M9", 29.664, 81.820], ["M9", 29.664, 119.820], ["M9", 29.664, 125.820],
-  ["M9", 29.664, 131.820], ["M9", 29.664, 169.820], ["M9", 29.664, 175.820], ["M9", 29.664, 181.820],
-  ["M9", 29.664, 219.820], ["M9", 29.664, 225.820], ["M9", 29.664, 231.820], ["M9", 423.664, 19.820],
-  ["M9", 423.664, 25.820], ["M9", 423.664, 31.820], ["M9", 423.664, 69.820], ["M9", 423.664, 75.820],
-  ["M9", 423.664, 81.820], ["M9", 423.664, 119.820], ["M9", 423.664, 125.820], ["M9", 423.664, 131.820],
-  ["M9", 423.664, 169.820], ["M9", 423.664, 175.820], ["M9", 423.664, 181.820], ["M9", 423.664, 219.820],
-  ["M9", 423.664, 225.820], ["M9", 423.664, 231.820], ["M9", 323.664, 19.820], ["M9", 323.664, 25.820],
-  ["M9", 323.664, 31.820], ["M9", 323.664, 69.820], ["M9", 323.664, 75.820], ["M9", 323.664, 81.820],
-  ["M9", 323.664, 119.820], ["M9", 323.664, 125.820], ["M9", 323.664, 131.820], ["M9", 323.664, 169.820],
-  ["M9", 323.664, 175.820], ["M9", 323.664, 181.820], ["M9", 323.664, 219.820], ["M9", 323.664, 225.820],
-  ["M9", 323.664, 231.820], ["M9", 223.664, 19.820], ["M9", 223.664, 25.820], ["M9", 223.664, 31.820],
-  ["M9", 223.664, 69.820], ["M9", 223.664, 75.820], ["M9", 223.664, 81.820], ["M9", 223.664, 119.820],
-  ["M9", 223.664, 125.820], ["M9", 223.664, 131.820], ["M9", 223.664, 169.820], ["M9", 223.664, 175.820],
-  ["M9", 223.664, 181.820], ["M9", 223.664, 219.820], ["M9", 223.664, 225.820], ["M9", 223.664, 231.820],
-  ["M9", 123.664, 19.820], ["M9", 123.664, 25.820], ["M9", 123.664, 31.820], ["M9", 123.664, 69.820],
-  ["M9", 123.664, 75.820], ["M9", 123.664, 81.820], ["M9", 123.664, 119.820], ["M9", 123.664, 125.820],
-  ["M9", 123.664, 131.820], ["M9", 123.664, 169.820], ["M9", 123.664, 175.820], ["M9", 123.664, 181.820],
-  ["M9", 123.664, 219.820], ["M9", 123.664, 225.820], ["M9", 123.664, 231.820], ["M9", 23.664, 19.820],
-  ["M9", 23.664, 25.820], ["M9", 23.664, 31.820], ["M9", 23.664, 69.820], ["M9", 23.664, 75.820],
-  ["M9", 23.664, 81.820], ["M9", 23.664, 119.820], ["M9", 23.664, 125.820], ["M9", 23.664, 131.820],
-  ["M9", 23.664, 169.820], ["M9", 23.664, 175.820], ["M9", 23.664, 181.820], ["M9", 23.664, 219.820],
-  ["M9", 23.664, 225.820], ["M9", 23.664, 231.820],
+  ["M9", 482.464, 19.820], ["M9", 482.464, 25.820], ["M9", 482.464, 31.820], ["M9", 482.464, 119.820],
+  ["M9", 482.464, 125.820], ["M9", 482.464, 131.820], ["M9", 482.464, 219.820], ["M9", 482.464, 225.820],
+  ["M9", 482.464, 231.820], ["M9", 472.864, 19.820], ["M9", 472.864, 25.820], ["M9", 472.864, 31.820],
+  ["M9", 472.864, 119.820], ["M9", 472.864, 125.820], ["M9", 472.864, 131.820], ["M9", 472.864, 219.820],
+  ["M9", 472.864, 225.820], ["M9", 472.864, 231.820], ["M9", 432.464, 69.820], ["M9", 432.464, 75.820],
+  ["M9", 432.464, 81.820], ["M9", 432.464, 169.820], ["M9", 432.464, 175.820], ["M9", 432.464, 181.820],
+  ["M9", 422.864, 69.820], ["M9", 422.864, 75.820], ["M9", 422.864, 81.820], ["M9", 422.864, 169.820],
+  ["M9", 422.864, 175.820], ["M9", 422.864, 181.820], ["M9", 382.464, 19.820], ["M9", 382.464, 25.820],
+  ["M9", 382.464, 31.820], ["M9", 382.464, 119.820], ["M9", 382.464, 125.820], ["M9", 382.464, 131.820],
+  ["M9", 382.464, 219.820], ["M9", 382.464, 225.820], ["M9", 382.464, 231.820], ["M9", 372.864, 19.820],
+  ["M9", 372.864, 25.820], ["M9", 372.864, 31.820], ["M9", 372.864, 119.820], ["M9", 372.864, 125.820],
+  ["M9", 372.864, 131.820], ["M9", 372.864, 219.820], ["M9", 372.864, 225.820], ["M9", 372.864, 231.820],
+  ["M9", 332.464, 69.820], ["M9", 332.464, 75.820], ["M9", 332.464, 81.820], ["M9", 332.464, 169.820],
+  ["M9", 332.464, 175.820], ["M9", 332.464, 181.820], ["M9", 322.864, 69.820], ["M9", 322.864, 75.820],
+  ["M9", 322.864, 81.820], ["M9", 322.864, 169.820], ["M9", 322.864, 175.820], ["M9", 322.864, 181.820],
+  ["M9", 282.464, 19.820], ["M9", 282.464, 25.820], ["M9", 282.464, 31.820], ["M9", 282.464, 119.820],
+  ["M9", 282.464, 125.820], ["M9", 282.464, 131.820], ["M9", 282.464, 219.820], ["M9", 282.464, 225.820],
+  ["M9", 282.464, 231.820], ["M9", 272.864, 19.820], ["M9", 272.864, 25.820], ["M9", 272.864, 31.820],
+  ["M9", 272.864, 119.820], ["M9", 272.864, 125.820], ["M9", 272.864, 131.820], ["M9", 272.864, 219.820],
+  ["M9", 272.864, 225.820], ["M9", 272.864, 231.820], ["M9", 232.464, 69.820], ["M9", 232.464, 75.820],
+  ["M9", 232.464, 81.820], ["M9", 232.464, 169.820], ["M9", 232.464, 175.820], ["M9", 232.464, 181.820],
+  ["M9", 222.864, 69.820], ["M9", 222.864, 75.820], ["M9", 222.864, 81.820], ["M9", 222.864, 169.820],
+  ["M9", 222.864, 175.820], ["M9", 222.864, 181.820], ["M9", 182.464, 19.820], ["M9", 182.464, 25.820],
+  ["M9", 182.464, 31.820], ["M9", 182.464, 119.820], ["M9", 182.464, 125.820], ["M9", 182.464, 131.820],
+  ["M9", 182.464, 219.820], ["M9", 182.464, 225.820], ["M9", 182.464, 231.820], ["M9", 172.864, 19.820],
+  ["M9", 172.864, 25.820], ["M9", 172.864, 31.820], ["M9", 172.864, 119.820], ["M9", 172.864, 125.820],
+  ["M9", 172.864, 131.820], ["M9", 172.864, 219.820], ["M9", 172.864, 225.820], ["M9", 172.864, 231.820],
+  ["M9", 132.464, 69.820], ["M9", 132.464, 75.820], ["M9", 132.464, 81.820], ["M9", 132.464, 169.820],
+  ["M9", 132.464, 175.820], ["M9", 132.464, 181.820], ["M9", 122.864, 69.820], ["M9", 122.864, 75.820],
+  ["M9", 122.864, 81.820], ["M9", 122.864, 169.820], ["M9", 122.864, 175.820], ["M9", 122.864, 181.820],
+  ["M9", 82.464, 19.820], ["M9", 82.464, 25.820], ["M9", 82.464, 31.820], ["M9", 82.464, 119.820],
+  ["M9", 82.464, 125.820], ["M9", 82.464, 131.820], ["M9", 82.464, 219.820], ["M9", 82.464, 225.820],
+  ["M9", 82.464, 231.820], ["M9", 72.864, 19.820], ["M9", 72.864, 25.820], ["M9", 72.864, 31.820],
+  ["M9", 72.864, 119.820], ["M9", 72.864, 125.820], ["M9", 72.864, 131.820], ["M9", 72.864, 219.820],
+  ["M9", 72.864, 225.820], ["M9", 72.864, 231.820], ["M9", 32.464, 69.820], ["M9", 32.464, 75.820],
+  ["M9", 32.464, 81.820], ["M9", 32.464, 169.820], ["M9", 32.464, 175.820], ["M9", 32.464, 181.820],
+  ["M9", 22.864, 69.820], ["M9", 22.864, 75.820], ["M9", 22.864, 81.820], ["M9", 22.864, 169.820],
+  ["M9", 22.864, 175.820], ["M9", 22.864, 181.820],
 ]
