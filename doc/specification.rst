@@ -414,11 +414,15 @@ request is pending. Each crossing is bounded by ``set_max_delay`` with
 
 The clock root is at the south edge of the spine. Each partition's tree has a
 fixed insertion-delay target, and the top balances its own leaves and the
-SRAM clock pins to it.
+SRAM clock pins to it. The top's tree came out about 60 ps later on global
+routes than on the placement estimate, so the top's tree stage routes
+globally before its timing repair and repairs on those estimates.
 
 Every partition port but ``clk``, ``scan_en`` and ``test_mode`` has a flop
 next to its pin on the partition side, and the top drives and captures it
-with flops too. A partition budget gives 30% of the period to the path inside
+with flops too. In the lane, whose west pins carry over 350 input bits, the
+flow fences those input flops into a 6 um strip along the west edge through
+global placement. A partition budget gives 30% of the period to the path inside
 the partition and 40% to the top's wire. Hold across the boundary is checked
 only in flat timing (section Verification).
 

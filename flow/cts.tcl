@@ -176,11 +176,24 @@ report_clock_skew
 read_constraints
 free_scan_enable
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists repair_on_global_routes] && $repair_on_global_routes} {
+  set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+  global_route
+  estimate_parasitics -global_routing
+  puts [format "CTS %s: WNS %.1f ps, worst hold %.1f ps, mean clock arrival %.1f ps on global routes" $level \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [mean_clock_arrival clk slow]]
+  global_route -start_incremental
+} else {
+  estimate_parasitics -placement
+}
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+if {[info exists repair_on_global_routes] && $repair_on_global_routes} {
+  global_route -end_incremental
+}
 check_placement -verbose
 global_connect
 check_supplies

@@ -200,6 +200,35 @@ if {$block_masters ne {}} {
     [llength [$mouth getRegionInsts]] ingest flops at the west pins"
 }
 
+# PIN FLOPS
+# A partition's port budget leaves 30% of the period between an input pin and
+# its flop, which the plan puts next to the pin. Where a level names a depth,
+# the flops fed straight from its west-edge input ports are fenced into a
+# strip of that depth along the west edge of the core through global
+# placement, so that logic elsewhere cannot pull them away from their pins.
+if {[info exists pin_flop_depth]} {
+  lassign $core core_x0 core_y0 core_x1 core_y1
+  set pin_strip [odb::dbRegion_create $block pin_flops]
+  odb::dbBox_create $pin_strip [dbu $core_x0] [dbu $core_y0] [dbu [expr {$core_x0 + $pin_flop_depth}]] [dbu $core_y1]
+  set west_patterns [dict get $pin_sides left]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![llength [lmap pattern $west_patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        $pin_strip addInst [$iterm getInst]
+      }
+    }
+  }
+  puts [format "FLOORPLAN %s: %d input flops fenced within %.1f um of the west pins" $level \
+    [llength [$pin_strip getRegionInsts]] $pin_flop_depth]
+}
+
 # LEGALITY
 # SRAMs and partitions must lie inside the core and clear of each other.
 foreach inst $macros {

@@ -92,6 +92,14 @@ set scan_hold_clocks {clk cfg_clk}
 set insertion_tolerance 10.0
 set insertion_buffer BUFx4_ASAP7_75t_L
 
+# REPAIR AFTER THE TREE
+# The top's tree came out 60 ps later on global routes than the placement
+# estimate that the tree stage repaired against, and hold repair on the
+# routes then put 4,182 buffers into paths that setup repair had already
+# closed (the ingest inputs went to -110 ps). The tree stage therefore routes
+# globally first and repairs on those estimates, as the routing stage does.
+set repair_on_global_routes 1
+
 # ROUTING LIMITS
 # The worst ends on global routes are the SRAM inputs behind the BIST select
 # tree, which the func constraints time at the core period. The ECO stage

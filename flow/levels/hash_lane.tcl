@@ -14,6 +14,12 @@ set macro_slots {
   {0.70 0.5 MY}
 }
 
+# PIN FLOPS
+# The input flops of the west pins stay within 6 um of them: with the 0.544 um
+# M6 pins, placement left mark_offset_q 16 fF of wire from its pin, and
+# sign-off read -11.9 ps on it.
+set pin_flop_depth 6.0
+
 # PINS
 # The west edge faces the spine in every corner of the top. The north edge
 # faces the middle channel, and the scan pins spread along it so that each
