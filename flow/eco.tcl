@@ -19,11 +19,54 @@ proc misses {} {
   return [expr {$setup < $::eco_setup_margin || $hold < $::eco_hold_margin || $electrical > 0}]
 }
 
-# REPAIR ON THE ROUTED LAYOUT
-# Fill comes out first to give the new cells room.
-if {[misses]} {
+# PARTITION CLOCK PINS
+# The tree builder left the partitions' registers 23 to 60 ps earlier than the
+# top's at the slow corner. Flat timing counts the port budgets from the mean
+# over all registers, most of them in the lanes, so the top's inputs missed
+# hold there at the fast corner. Each partition's clock pin gets the number of
+# delay cells nearest to what its pin latency plus the partition's own mean
+# latency lacks of the top's mean at the slow corner.
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    utl::error FLW 80 "no clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+set padding {}
+if {[info exists partition_latency]} {
+  extract_layout
+  read_constraints
+  free_scan_enable
+  set top_mean [mean_clock_arrival clk slow]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $partition_latency $master]} {
+      continue
+    }
+    set pin [$inst getName]/clk
+    set late [expr {$top_mean - [dict get $partition_latency $master] - [pin_arrival $pin slow]}]
+    set cells [expr {max(0, int(round($late / $partition_pad_step)))}]
+    puts [format "ECO %s: %s clocked %.1f ps early, %d delay cells" $level [$inst getName] $late $cells]
+    if {$cells > 0} {
+      dict set padding $pin $cells
+    }
+  }
+}
+if {[dict size $padding] || [misses]} {
   remove_fillers
   global_route -start_incremental
+  set step 0
+  dict for {pin cells} $padding {
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $insertion_buffer \
+        -buffer_name partition_clock_delay_$step -net_name partition_clock_delay_net_$step]
+      incr step
+    }
+  }
+  if {$step} {
+    detailed_placement
+  }
   repair_electrical
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin

@@ -100,6 +100,16 @@ set insertion_buffer BUFx4_ASAP7_75t_L
 # globally first and repairs on those estimates, as the routing stage does.
 set repair_on_global_routes 1
 
+# PARTITION CLOCK PINS
+# Each partition pads its tree to a mean latency of 300 ps at the slow corner
+# (flow/levels/partition.tcl); the ECO stage pads each partition's clock pin
+# to bring its registers to the top's mean, in steps of one delay cell, about
+# 23 ps at the slow corner. Its setup margin covers the 8 ps by which flat
+# timing read the lanes' paths to the scan outputs worse than the top did.
+set partition_latency {hash_lane 300.0 chunker 300.0}
+set partition_pad_step 23.0
+set eco_setup_margin 15.0
+
 # ROUTING LIMITS
 # The worst ends on global routes are the SRAM inputs behind the BIST select
 # tree, which the func constraints time at the core period. The ECO stage
