@@ -16,7 +16,7 @@ RUN_PNR = env LEVEL=$* $(PNR) -exit -no_init -threads $(NUM_THREADS)
 LEVEL_SETUP = flow/setup.tcl flow/levels/$*.tcl flow/levels/common.tcl flow/levels/partition.tcl constraints/$* \
   $(wildcard constraints/*.tcl)
 
-.PHONY: all test ci check-floorplan pictures power-sources handoff \
+.PHONY: all test ci check-floorplan pictures power-sources handoff scan-lists \
   $(foreach stage,synth floorplan pdn place cts route eco final abstract picture bench early signoff equiv,$(LEVELS:%=$(stage)-%))
 
 all: $(LEVELS:%=final-%) pictures
@@ -71,8 +71,9 @@ $(LEVELS:%=final-%): final-%: eco-%
 	      >> $(BUILD)/$*/final/merge.log"
 
 # The top places each partition as a block, from its LEF abstract and one
-# timing view per corner, each written from the routed layout.
-$(PARTITIONS:%=abstract-%): abstract-%: final-%
+# timing view per corner, each written from the routed layout. The top's own
+# abstract and views are for the chip that places it.
+$(LEVELS:%=abstract-%): abstract-%: final-%
 	$(STAGE) --name "abstract $*" --dir $(BUILD)/$*/abstract \
 	  --outputs $*.lef $*_slow.lib $*_typical.lib $*_fast.lib \
 	  --inputs flow/abstract.tcl $(LEVEL_SETUP) $(BUILD)/$*/final/$*.odb -- \
@@ -92,7 +93,7 @@ power-sources: pdn-dedup_top
 # HAND-OFF VIEWS
 # Each level's GDS, netlist, parasitics and constraints by mode, and each
 # partition's abstract with its timing views.
-handoff: $(LEVELS:%=final-%) $(PARTITIONS:%=abstract-%)
+handoff: $(LEVELS:%=final-%) $(LEVELS:%=abstract-%)
 	rm -rf $(BUILD)/handoff
 	for level in $(LEVELS); do \
 	  mkdir -p $(BUILD)/handoff/$$level/sdc/$$level && \
@@ -101,10 +102,17 @@ handoff: $(LEVELS:%=final-%) $(PARTITIONS:%=abstract-%)
 	  cp constraints/*.tcl $(BUILD)/handoff/$$level/sdc/ && \
 	  cp constraints/$$level/*.sdc $(BUILD)/handoff/$$level/sdc/$$level/ || exit 1; \
 	done
-	for partition in $(PARTITIONS); do \
-	  cp $(BUILD)/$$partition/abstract/$$partition.lef $(BUILD)/$$partition/abstract/$$partition*.lib \
-	    $(BUILD)/handoff/$$partition/ || exit 1; \
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$$level*.lib \
+	    $(BUILD)/handoff/$$level/ || exit 1; \
 	done
+
+# SCAN CHAIN LISTS
+# The placement stage's chain lists (order, clock and flop of every chain
+# position), copied into scan/ for the tester's test-mode description.
+scan-lists: $(LEVELS:%=place-%)
+	mkdir -p scan
+	for level in $(LEVELS); do cp $(BUILD)/$$level/place/$$level.chains scan/ || exit 1; done
 
 # PICTURES
 pictures: $(LEVELS:%=picture-%)
