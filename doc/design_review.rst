@@ -171,8 +171,11 @@ The status column says how far the covering test or run has got:
        with extracted parasitics and 5% OCV. Hold repair at both corners.
      - Flat timing script (``make check-flat-timing``), every mode at SS
        and FF with each level's extracted parasitics.
-     - run on the final layouts: hold met at SS (+32.7 ps) and FF
-       (+7.7 ps) in every mode; setup misses listed
+     - run on the final layouts: hold met at SS (+34.6 ps); at FF it
+       misses by 2.3 ps on ingest inputs of the top, whose budget counts
+       from the flat mean clock arrival (-22.3 ps before the ECO padded the
+       partitions' clock pins to the top's mean); setup met in scan mode,
+       one func end misses; all listed
    * - R2-2
      - serious
      - The chunker's bypass hands on the state of a dropped page or misses a

@@ -136,8 +136,15 @@ Test
   on all 22 SRAMs, and ``BIST_RESULT`` gives a fail bit per SRAM. BIST
   discards open writes.
 
-The test-mode description (chain order, lengths and inversions) is written
-after the chains are stitched. It does not exist yet.
+The chain lists (chain, position, clock and flop of every scan position, in
+shift order from ``scan_in``) are in ``scan/LEVEL.chains``, written by the
+scan stitching of the placement stage and copied there by
+``make scan-lists``. The top's chains 136 to 156 are listed in
+``scan/dedup_top.chains`` and the partitions' chains, in each partition's own
+numbering, in ``scan/chunker.chains`` and ``scan/hash_lane.chains``. The
+top's ports 0 to 7 carry the chunker's chains 0 to 7, and ports 8 + 32 n to
+39 + 32 n the chains 0 to 31 of ``u_lane``\ n.
+Every flop inverts, so a chain inverts once per flop.
 
 Power
 -----
@@ -151,34 +158,32 @@ fakeram7_64x256 and 1 mW for each of the 2 fakeram7_64x28, all estimates.
 Hand-off views
 --------------
 
-The Makefile is to build every view from a clean checkout. None exists yet,
-because no level has been routed.
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/LEVEL/``, for each of ``dedup_top``, ``chunker`` and
+``hash_lane``:
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - contents
-     - status
    * - GDS
-     - the routed top with the partitions merged in
-     - not yet built
+     - the routed level; the top's has the partitions merged in, and the
+       SRAMs stay empty cells (the kit has no layout for them)
    * - LEF
-     - abstract of ``dedup_top`` with pins, blockages and supply straps
-     - not yet built
+     - abstract with pins, blockages and supply straps
    * - Liberty
-     - timing view of ``dedup_top`` at SS (setup) and FF (hold), one file per
-       corner
-     - not yet built
+     - timing view at SS, TT and FF, each written in a session with that
+       corner alone, from the constraints without the driving cells
    * - netlist
-     - the routed Verilog netlist, partitions included
-     - not yet built
+     - the routed Verilog netlist (the top's with the partitions as cells)
    * - SPEF
-     - extracted parasitics at maximum and minimum RC
-     - not yet built
+     - the flow's extracted parasitics
+   * - DEF
+     - the routed layout
    * - SDC
-     - one file per mode: ``func``, ``mbist`` and ``scan``
-     - not yet built
+     - one file per mode, ``func``, ``mbist`` and ``scan``, with the shared
+       files that they source
 
 SRAM timing in every view rests on the kit's typical-only SRAM models with a
 10% derate, so SRAM paths are estimates.

@@ -506,10 +506,12 @@ by location after the first global placement. ``scan_en`` reaches every level
 unflopped, as a buffered tree timed in scan mode. The flow builds that tree
 itself once the flops are placed (``flow/fanout_tree.tcl``): the loads are
 halved across their longer extent until each group fits one buffer (16 flops
-on a leaf, 8 buffers above), so every flop sits three or four buffers from
-the pin. Left to timing repair, which sees ``scan_en`` untimed in the func
-constraints, the net became a chain of 14 buffers in a lane and 33 at the top,
-about 1.5 ns each, longer than the half scan period that the tester leaves.
+on a leaf, 4 buffers on each buffer above, stronger cells towards the root),
+so every flop of a lane or of the top sits five buffers from the pin, and
+the tree's nets are marked do-not-touch. Left to timing repair, which sees
+``scan_en`` untimed in the func constraints, the net became a chain of 14
+buffers in a lane and 33 at the top, about 1.5 ns each, longer than the half
+scan period that the tester leaves.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -8,18 +8,18 @@ chunker,bench_lane2_pages,80
 chunker,bench_lane3_pages,80
 chunker,bench_sha_engines,8
 chunker,bench_single_bytes_per_cycle,0.932
-chunker,cell_area_um2,1437.08
+chunker,cell_area_um2,1442.06
 chunker,core_area_um2,2878.21
 chunker,die_area_um2,3114.64
 chunker,excepted_endpoints,0
 chunker,exceptions,4
-chunker,hold_slack_ns,0.01191
+chunker,hold_slack_ns,0.0063
 chunker,period_ns,0.943
-chunker,power_mw,14.5707
-chunker,setup_slack_ns,0.034957
+chunker,power_mw,14.6184
+chunker,setup_slack_ns,0.032807
 chunker,synth_cells,12001
 chunker,timed_endpoints,6188
-chunker,wire_length_um,73502.7
+chunker,wire_length_um,74073.2
 dedup_top,bench_bist_cycles,2579
 dedup_top,bench_bytes_per_cycle,7.745
 dedup_top,bench_cycles,173922
@@ -29,20 +29,20 @@ dedup_top,bench_lane2_pages,80
 dedup_top,bench_lane3_pages,80
 dedup_top,bench_sha_engines,8
 dedup_top,bench_single_bytes_per_cycle,0.932
-dedup_top,cell_area_um2,6023.25
+dedup_top,cell_area_um2,6757.99
 dedup_top,core_area_um2,127148
 dedup_top,die_area_um2,127161
 dedup_top,excepted_endpoints,3200
 dedup_top,exceptions,12
-dedup_top,hold_slack_ns,0.010933
+dedup_top,hold_slack_ns,0.012306
 dedup_top,max_delays_ns,9.943
 dedup_top,period_ns,0.943
-dedup_top,power_mw,268.231
-dedup_top,setup_slack_ns,-0.04533
+dedup_top,power_mw,269.854
+dedup_top,setup_slack_ns,0.019905
 dedup_top,synth_cells,23895
 dedup_top,throughput_share,1.01908
 dedup_top,timed_endpoints,55021
-dedup_top,wire_length_um,831898
+dedup_top,wire_length_um,860019
 hash_lane,bench_bist_cycles,2579
 hash_lane,bench_bytes_per_cycle,7.745
 hash_lane,bench_cycles,173922
@@ -52,15 +52,15 @@ hash_lane,bench_lane2_pages,80
 hash_lane,bench_lane3_pages,80
 hash_lane,bench_sha_engines,8
 hash_lane,bench_single_bytes_per_cycle,0.932
-hash_lane,cell_area_um2,6294.55
+hash_lane,cell_area_um2,6407.87
 hash_lane,core_area_um2,20437.4
 hash_lane,die_area_um2,21071.3
 hash_lane,excepted_endpoints,0
 hash_lane,exceptions,4
-hash_lane,hold_slack_ns,0.013296
+hash_lane,hold_slack_ns,0.011656
 hash_lane,period_ns,0.943
-hash_lane,power_mw,53.9201
-hash_lane,setup_slack_ns,0.003081
+hash_lane,power_mw,54.3299
+hash_lane,setup_slack_ns,0.001823
 hash_lane,synth_cells,34292
 hash_lane,timed_endpoints,57579
-hash_lane,wire_length_um,476370
+hash_lane,wire_length_um,539330

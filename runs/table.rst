@@ -104,3 +104,33 @@ Runs
      - 10 (M9 width)
      - 48,854
      - 12,247
+   * - signoff_pass
+     - chunker
+     - sign-off PASS
+     - +32.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 12,652
+     - 1,618
+   * - signoff_pass
+     - hash_lane
+     - sign-off PASS
+     - +1.8
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 43,841
+     - 12,026
+   * - signoff_pass
+     - dedup_top
+     - sign-off PASS
+     - +19.9
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 56,885
+     - 13,019

@@ -110,3 +110,62 @@ back into chains at the top by the repair of long wires (27 stages); with
 the tree's nets marked do-not-touch and stronger buffers towards the root,
 the top's tree took 595 to 660 ps from the pin on the placed layout, and
 the chunker's 232 ps on its final layout.
+
+The tree stage on global routes
+-------------------------------
+
+With the balanced ``scan_en`` tree in place, the top's routing stage stopped
+at -109.6 ps on global routes (floor -80 ps). Its log showed why: hold repair
+on global routes added 4,182 buffers, most on the ingest inputs, which setup
+repair had closed on the placement estimate. The tree's mean latency read
+543 ps on that estimate and 608 ps on global routes. Three runs on copies
+of the flow, each from the same placement, to global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - mean latency, tree stage (ps)
+     - on global routes (ps)
+     - setup, hold on global routes (ps)
+   * - tree with do-not-touch (as committed then)
+     - 543.0
+     - 607.8
+     - -115.6, -56.8
+   * - tree without do-not-touch
+     - 458.9
+     - 521.3
+     - -97.4, -49.3
+   * - no tree (repair buffers ``scan_en``)
+     - 524.9
+     - 529.4
+     - -43.2, -17.4
+
+Leaving out hold repair on global routes took the routing stage to -41.2 ps
+with hold at -50.7 ps. Repairing in the tree stage on global routes instead
+took the routing stage to -1.5 ps and +0.9 ps, which is what the flow now
+does at the top (``repair_on_global_routes``). In the committed flow the tree
+stage read 503 ps on the estimate and 660 ps on global routes, repaired
+there (hold buffers take the top to 56,690 cells), and the routing stage
+then read +24.3 ps and +10.5 ps.
+
+The lane's input flops
+----------------------
+
+The lane's first sign-off on 0.544 um M6 pins failed setup by 11.9 ps on
+``mark_offset[3]`` to ``mark_offset_q[3]``: the flop stood 16 fF of wire from
+its pin, and sign-off's extraction of that port net gave 13 ps more than the
+flow's. With the 355 flops fed from west-edge inputs fenced into a 6 um
+strip at the pins, the lane passed its whole run with setup at +1.8 ps.
+
+Result
+------
+
+On the final layouts sign-off read the top's drop at 1.92% on VDD and 1.69%
+on VSS, against the grid-stage estimate of 1.67% and 1.48%: the top's own
+cells and the routed partitions add to it, and the worst point is still the
+middle of ``u_lane3``. Setup in scan mode passes with +1,179 ps. Every level
+then passed its whole run (``runs/signoff_pass.rst``). The margin under the
+2% limit is thin; the estimates above say that M6 pins on a 3.6 um pitch in
+the partitions would gain about 0.2 points, at the cost of the lane's
+routing.
