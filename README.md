@@ -97,10 +97,10 @@ bench and on a broken copy, takes `hash_lane` through placement, proves
 that netlist equal to the RTL, runs the early sign-off of every level and
 the floorplan and scan check. `make` builds every level to GDS
 (`make final-LEVEL`, with the stages `synth`, `floorplan`, `pdn`, `place`,
-`cts`, `route`, `eco`, `final`), `make abstract-LEVEL` the partitions'
-LEF and timing views, `make handoff` collects GDS, netlist, SPEF, DEF,
-constraints and views in `build/handoff`, and `make checks` runs the own
-checks. `make model` runs the two Murphi models (outside CI) and
+`cts`, `route`, `eco`, `final`), `make abstract-LEVEL` a level's LEF and
+timing views, `make handoff` collects GDS, netlist, SPEF, DEF, constraints
+and views of every level in `build/handoff`, `make scan-lists` copies the
+chain lists into `scan/`, and `make checks` runs the own checks. `make model` runs the two Murphi models (outside CI) and
 `make model-check` the Python reference model.
 
 The project needs the machine's `signoff` command, which is the project's
