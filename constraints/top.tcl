@@ -80,6 +80,15 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
+# The second stage of each synchronizer rises on a clock edge only at the end
+# of a reset, when the handshake register behind the same pin gate has been
+# held low by the synchronous reset, so the output cannot change. It falls
+# only by its clear, which the bound above times from the reset pin. These
+# paths are false in every mode, and an assertion in the bench
+# (reset_release_check) shows the register low at each release.
+set_false_path -from [get_pins {u_core_reset.stage2*/CLK}] -to [get_ports {s_axis_tready desc_valid}]
+set_false_path -from [get_pins {u_cfg_reset.stage2*/CLK}] -to [get_ports cfg_ack]
+
 # CROSSINGS
 # The register port's request and answer cross through two-flop
 # synchronizers, and the access fields and read data stay held until the

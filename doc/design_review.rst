@@ -209,12 +209,12 @@ The status column says how far the covering test or run has got:
      - Every SRAM enable is low for eight cycles before and after each
        select change, so the 4 ns scan timing bounds the path.
      - An assertion that the bench binds to every SRAM wrapper (``make
-       check-select``) fails on an enable within eight cycles of a select
+       check-assertions``) fails on an enable within eight cycles of a select
        change. It failed in the ``mbist`` run, because the last context
        store of the drain was written six cycles before the select rose, and
        the top now starts BIST only after fifteen drained cycles. A copy of
        the sequencer without that wait fails it again
-       (``check-select-fault``). Scan-mode timing.
+       (``check-assertions-fault``). Scan-mode timing.
      - assertion failed once and passes since the fix, scan timing in the
        sign-off runs
    * - L-1

@@ -11,6 +11,11 @@ proc misses {} {
   extract_layout
   read_constraints
   free_scan_enable
+  if {[info exists ::input_hold_extra]} {
+    dict for {ports extra} $::input_hold_extra {
+      set_input_delay {*}[at_mean_arrival clk] -min [expr {-$extra}] -add_delay [get_ports $ports]
+    }
+  }
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set electrical [electrical_violations]

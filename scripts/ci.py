@@ -10,8 +10,8 @@ LEVELS = ["chunker", "hash_lane", "dedup_top"]
 # to their constraints on the synthesized netlist.
 STEPS = (
     [(f"lock, design, bench, coverage and mutants of {level}", [f"bench-{level}"]) for level in LEVELS]
-    + [("BIST select assertion on the RTL bench", ["check-select"]),
-       ("BIST select assertion on a broken sequencer", ["check-select-fault"]),
+    + [("assertions on the RTL bench", ["check-assertions"]),
+       ("assertions on broken copies of the RTL", ["check-assertions-fault"]),
        ("flow of hash_lane through placement", ["place-hash_lane"]),
        ("equivalence of hash_lane", ["equiv-hash_lane"])]
     + [(f"early sign-off of {level}", [f"early-{level}"]) for level in LEVELS]

@@ -110,6 +110,13 @@ set partition_latency {hash_lane 300.0 chunker 300.0}
 set partition_pad_step 23.0
 set eco_setup_margin 15.0
 
+# INGEST INPUT HOLD
+# Flat timing counts the ingest inputs' budgets from the register nearest the
+# mean over every level's registers, a lane's, and read their hold 15 ps worse
+# at the fast corner than the top's own timing did. The ECO stage repairs
+# their hold against an input 13 ps earlier than the budget.
+set input_hold_extra {s_axis_* 13.0}
+
 # ROUTING LIMITS
 # The worst ends on global routes are the SRAM inputs behind the BIST select
 # tree, which the func constraints time at the core period. The ECO stage

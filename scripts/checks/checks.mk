@@ -15,11 +15,11 @@ FLAT_STAGE ?= final
 # %CORNER% stands for SS or FF, as sign-off names its files.
 FLAT_SPEF ?= $(BUILD)/signoff/%LEVEL%/parasitics/%CORNER%.spef
 
-.PHONY: checks check-scan check-reset check-mbist check-select check-select-fault check-flat-timing \
+.PHONY: checks check-scan check-reset check-mbist check-assertions check-assertions-fault check-flat-timing \
   check-flat-timing-estimated \
   check-measures check-faults
 
-checks: check-scan check-reset check-mbist check-select check-flat-timing check-measures
+checks: check-scan check-reset check-mbist check-assertions check-flat-timing check-measures
 
 check-scan:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --build $(BUILD) --work $(CHECK_WORK)/scan \
@@ -49,7 +49,7 @@ check-measures:
 # Each check runs once on a copy of the chunker or the block with a fault put
 # in, and must fail there.
 BROKEN = $(CHECK_WORK)/broken
-check-faults: check-select-fault
+check-faults: check-assertions-fault
 	$(CHECK_PYTHON) tests/checks/break_netlists.py --build $(BUILD) --out $(BROKEN)
 	! $(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --build $(BROKEN)/scan_crossed --work $(BROKEN)/work/scan \
 	  --stage place --simulator "$(SIM)" chunker
@@ -64,16 +64,21 @@ check-faults: check-select-fault
 	! $(CHECK_PYTHON) $(CHECK_SCRIPTS)/measures.py --build $(BROKEN)/measures_slvt_mux --stage place chunker
 	@echo "check-faults: every check failed on its broken copy"
 
-# BIST SELECT
-# The RTL bench with an assertion bound to each SRAM wrapper: no enable within
-# eight cycles of a select change. The broken copy of the BIST sequencer
-# starts the March as soon as the block is drained.
-check-select:
-	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/select_check.py --work $(CHECK_WORK)/select --simulator "$(SIM)"
+# ASSERTIONS
+# The RTL bench with the project's assertions bound into the design: no SRAM
+# enable within eight cycles of a BIST select change, and each handshake
+# register low when its reset gate opens. The broken copies start the March
+# as soon as the block is drained, and let s_axis_tready rise with the reset.
+check-assertions:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/assertion_check.py --work $(CHECK_WORK)/assertions --simulator "$(SIM)"
 
-check-select-fault:
-	mkdir -p $(BROKEN)/select
-	sed 's/if (drained \&\& quiet == 4.d15) begin/if (drained) begin/' rtl/top/top_bist.sv > $(BROKEN)/select/top_bist.sv
-	! cmp -s rtl/top/top_bist.sv $(BROKEN)/select/top_bist.sv
-	! $(CHECK_PYTHON) $(CHECK_SCRIPTS)/select_check.py --work $(BROKEN)/work/select --simulator "$(SIM)" \
-	  --replace $(BROKEN)/select/top_bist.sv
+check-assertions-fault:
+	mkdir -p $(BROKEN)/assertions
+	sed 's/if (drained \&\& quiet == 4.d15) begin/if (drained) begin/' rtl/top/top_bist.sv > $(BROKEN)/assertions/top_bist.sv
+	! cmp -s rtl/top/top_bist.sv $(BROKEN)/assertions/top_bist.sv
+	! $(CHECK_PYTHON) $(CHECK_SCRIPTS)/assertion_check.py --work $(BROKEN)/work/assertions --simulator "$(SIM)" \
+	  --replace $(BROKEN)/assertions/top_bist.sv
+	sed 's/^\( *\)ready <= 1.b0;/\1ready <= 1'"'"'b1;/' rtl/top/top_ingest.sv > $(BROKEN)/assertions/top_ingest.sv
+	! cmp -s rtl/top/top_ingest.sv $(BROKEN)/assertions/top_ingest.sv
+	! $(CHECK_PYTHON) $(CHECK_SCRIPTS)/assertion_check.py --work $(BROKEN)/work/assertions --simulator "$(SIM)" \
+	  --replace $(BROKEN)/assertions/top_ingest.sv

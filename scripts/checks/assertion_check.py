@@ -1,4 +1,4 @@
-"""Runs the RTL bench with the BIST select assertion bound to every SRAM wrapper."""
+"""Runs the RTL bench with the project's assertions bound into the design."""
 import argparse
 import json
 import os
@@ -7,14 +7,20 @@ import sys
 from netlist import NetlistError, read_text
 from simulation import cell_models, model_files, report, rtl_files, simulate, simulation_arguments
 
-BIND_FILES = ["tb/sram_select_check.sv", "tb/sram_select_bind.sv"]
+BIND_FILES = ["tb/sram_select_check.sv", "tb/sram_select_bind.sv",
+              "tb/reset_release_check.sv", "tb/reset_release_bind.sv"]
 RUNS = {
     "mbist": ["+test=mbist"],
     "mbist_fault": ["+test=mbist", "+sram_fault=u_length_ram,u_lane2,u_context_store"],
     "random": ["+test=random", "+seed=1"],
     "reset_core": ["+test=reset_core"],
+    "reset_cfg": ["+test=reset_cfg"],
 }
-ASSERTION = "BIST select change"
+# The message of each assertion, and the line that shows that it was armed
+ASSERTIONS = {
+    "BIST select change": "select_check armed",
+    "reset gate opened": "release_check armed",
+}
 
 
 # A replacement file stands in for the RTL file of the same name.
@@ -32,11 +38,12 @@ def bench_files(work, replacements):
 
 def judge(log):
     faults = []
-    asserted = [line.strip() for line in log.splitlines() if ASSERTION in line]
-    if asserted:
-        faults.append(f"{len(asserted)} select assertions, first: {asserted[0]}")
-    if "select_check armed" not in log:
-        faults.append("the select check never armed")
+    for message, armed in ASSERTIONS.items():
+        asserted = [line.strip() for line in log.splitlines() if message in line]
+        if asserted:
+            faults.append(f"{len(asserted)} assertions, first: {asserted[0]}")
+        if armed not in log:
+            faults.append(f"no line '{armed}', so that check never ran")
     if "BENCH PASS" not in log:
         faults.append("the bench printed no PASS line")
     return faults
@@ -59,7 +66,7 @@ def main():
             faults += [f"{name}: {fault} (see {log_path})" for fault in run_faults]
     except (NetlistError, KeyError, ValueError, OSError) as error:
         faults.append(f"cannot check: {error}")
-    report("select check dedup_top rtl", faults, f"{len(RUNS)} runs, {len(BIND_FILES)} bench files added")
+    report("assertion check dedup_top rtl", faults, f"{len(RUNS)} runs, {len(BIND_FILES)} bench files added")
     return 1 if faults else 0
 
 
