@@ -6,20 +6,36 @@ module reset_sync (
   output logic rst_out_n
 );
 
+  logic stage1_n;
+  logic stage2_n;
   logic stage1;
   logic stage2;
   logic functional;   // test_mode low
 
-  // These two flops need an asynchronous clear, so they stay out of the scan chains.
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
-  end
+  // STAGES
+  // Kit cells, whose clear acts on its level, so that the outputs are low
+  // from the first instant of a reset that is asserted at power-up. A flop
+  // written here is cleared only on an edge of the reset, which a reset held
+  // from time zero never gives. These two stay out of the scan chains.
+  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
+    .CLK    (clk),
+    .D      (1'b1),
+    .RESETN (rst_in_n),
+    .SETN   (1'b1),
+    .QN     (stage1_n)
+  );
+
+  assign stage1 = !stage1_n;
+
+  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
+    .CLK    (clk),
+    .D      (stage1),
+    .RESETN (rst_in_n),
+    .SETN   (1'b1),
+    .QN     (stage2_n)
+  );
+
+  assign stage2 = !stage2_n;
 
   // BYPASS
   // A kit cell, because synthesis adds a consensus term to a mux written
