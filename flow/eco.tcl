@@ -7,7 +7,9 @@ set block [ord::get_db_block]
 # The port budgets count from the mean clock arrival, which the extracted
 # wires move by several ps, so the constraints are read again after each
 # extraction, as sign-off reads them.
-proc misses {} {
+# Inputs named in input_hold_extra are repaired against an earlier minimum
+# input delay than their budget.
+proc read_timing {} {
   extract_layout
   read_constraints
   free_scan_enable
@@ -16,6 +18,10 @@ proc misses {} {
       set_input_delay {*}[at_mean_arrival clk] -min [expr {-$extra}] -add_delay [get_ports $ports]
     }
   }
+}
+
+proc misses {} {
+  read_timing
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set electrical [electrical_violations]
@@ -40,9 +46,7 @@ proc pin_arrival {pin corner} {
 }
 set padding {}
 if {[info exists partition_latency]} {
-  extract_layout
-  read_constraints
-  free_scan_enable
+  read_timing
   set top_mean [mean_clock_arrival clk slow]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -68,7 +68,7 @@ if {$block_masters ne {}} {
 # a buffer, so the pin gets its own.
 unset_case_analysis [get_ports scan_en]
 set scan_enable_pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
-set scan_enable_buffer [insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port \
+set scan_enable_buffer [insert_buffer -net scan_en -buffer_cell $scan_enable_port_buffer -buffer_name scan_en_port \
   -net_name scan_en_tree \
   -location [list [microns [$scan_enable_pin xCenter]] [microns [$scan_enable_pin yCenter]]]]
 # The port buffer drives a balanced tree, which repair may not change.

@@ -35,6 +35,7 @@ set sync_first_stages {*.meta*}
 
 # PORTS
 set port_buffer BUFx4_ASAP7_75t_R
+set scan_enable_port_buffer $port_buffer
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

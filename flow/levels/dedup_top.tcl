@@ -79,6 +79,10 @@ set clock_layers {M4 M7}
 # SCAN
 # Chains 0 to 135 belong to the partitions and pass the top unstitched.
 set scan_chains {clk {136 155} cfg_clk {156 156}}
+# The pin's buffer drives the top stage of scan_en's tree, whose buffers sit
+# at the centres of the die's halves, up to 190 um away. A BUFx4 left 400 ps
+# of slew there at the slow corner.
+set scan_enable_port_buffer BUFx16f_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.55
