@@ -518,8 +518,9 @@ Memory BIST
 
 Each level has one March C- controller (``mbist_march``, 10 operations a
 word), which covers all of that level's SRAMs in parallel with a comparator
-and sticky fail bit per SRAM. ``bist_start`` starts all six controllers
-together. Each controller raises its SRAM select, waits eight cycles with every SRAM
+and sticky fail bit per SRAM. ``bist_start`` starts all six controllers.
+The partitions register it at their pins, so their five controllers start
+together, one cycle after the top's own. Each controller raises its SRAM select, waits eight cycles with every SRAM
 enable low, runs the March, waits eight cycles, lowers the select and waits
 eight more before ``bist_done``. From the first March operation to done takes
 10 x words + 16 cycles, 2,576 for the lanes' 256-word SRAMs, so the block
@@ -609,6 +610,14 @@ The RTL is frozen at commit ``541b729``. From then on an RTL change needs a
 reason from a report, a review or a failing test. The synthesized cell areas
 of that RTL set each partition's core at 52% utilization, with SRAMs and
 cells counted together.
+
+Changes since the freeze:
+
+- ``5fa2625``: the reset synchronizer's two stages are kit flops
+  (``DFFASRHQNx1``), the cell synthesis had chosen for them. The four-state
+  reset check failed on the RTL, because a flop written in RTL is cleared
+  only on an edge of a reset that is held low from time zero. Only the top
+  uses the synchronizer, so the partitions' areas are unchanged.
 
 .. list-table::
    :header-rows: 1

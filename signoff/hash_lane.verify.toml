@@ -7,12 +7,10 @@ reason = "The controller's clock gate is open only in reset, at a start and whil
 # SURVIVORS
 # These change nothing that the ports can show within a run:
 # - clock_gate.sv SE stuck at 1 on a read gate: the read register also loads
-#   when no engine uses it.
-# - lane_staging.sv, HASH state bit 2 never written: the buffer looks free
-#   while hashed, but every other buffer is then busy and the top has no
-#   credit to send a page.
-# - mbist_march.sv, one compare group above bit 15 stuck at 0: the SRAM
-#   models only make bit 0 of word 1 fail.
-# - lane_scheduler.sv, request_buffer loaded on every cycle but the ask: wrong
-#   only if a buffer becomes ready inside the ten cycles of a granted request.
-# - sha_engine.sv, read_valid without reset: one extra SRAM read during reset.
+#   in cycles after no read, but the engines and the BIST compare take it
+#   only two cycles after a read, when it holds that read's word.
+# - lane_staging.sv, HASH state bit 2 never written: buffer 3 looks free while
+#   hashed, but a page takes the lowest free buffer, and while buffers 0 to 2
+#   are busy as well the top has no credit to send one.
+# - sha_engine.sv, read_valid without reset: one extra SRAM read in the first
+#   reset cycle, whose data no engine uses.

@@ -191,6 +191,7 @@ module dedup_tb;
 
   // INGEST DRIVER
   int valid_gap_percent = 0;
+  bit hold_last_beat = 1'b0;
   bit ingest_fire = 1'b0;   // a beat moved at the last clk edge
 
   // Called at a falling edge of clk. Returns early when rst_n is asserted.
@@ -204,7 +205,8 @@ module dedup_tb;
     epoch = core_resets;
 
     for (int b = 0; b < page.beats.size(); b++) begin
-      while (valid_gap_percent > 0 && gap_rng.chance(valid_gap_percent)) begin
+      while ((valid_gap_percent > 0 && gap_rng.chance(valid_gap_percent))
+             || (hold_last_beat && b == page.beats.size() - 1)) begin
         s_axis_tvalid = 1'b0;
         @(negedge clk);
       end
@@ -283,6 +285,8 @@ module dedup_tb;
   int           malformed_pages = 0;
   int           descriptors_seen = 0;
   longint       last_desc_cycle = 0;
+  longint       context_desc_cycle [CONTEXTS];   // last descriptor of each context
+  longint       context_desc_gap [CONTEXTS];     // cycles since the one before
   bit           desc_waiting = 1'b0;     // valid without ready at the last edge
   logic [319:0] desc_held = '0;
   logic [4:0]   status_expected = '0;
@@ -327,6 +331,10 @@ module dedup_tb;
 
   function automatic void take_descriptor();
     string message;
+    int    context_id;
+    context_id = descriptor_context(desc_data);
+    context_desc_gap[context_id] = cycle - context_desc_cycle[context_id];
+    context_desc_cycle[context_id] = cycle;
     message = model.check(desc_data);
     if (message != "") begin
       fail(message);
@@ -659,6 +667,59 @@ module dedup_tb;
     $display("FIGURE single_bytes_per_cycle %0.3f", rate);
     if (rate < 0.80) begin
       fail($sformatf("one context runs at %0.3f bytes per cycle, below 0.80", rate));
+    end
+
+    run_grant_window();
+  endtask
+
+  // PAGE READY IN A GRANT WINDOW
+  // Pages go to the lanes in turn, so every fourth page lands in one lane.
+  // There page x of context a is refused while the page before it of a is
+  // hashed, and asks again until that page's store frees a. The first page
+  // is constant 0xF1, whose four chunks take equal times, so its last
+  // descriptor and the grant of x that follows can be foreseen from the
+  // others. It leaves a open at offset 4096, and x closes a in one chunk.
+  // The last beat of page y of context b is held until shortly before, so
+  // that y becomes ready while x is being granted. y then comes first in the
+  // lane's round robin, but the engine must still load x.
+  localparam int GRANT_LEADS [5] = '{13, 10, 7, 4, 1};   // cycles before the last descriptor
+
+  task automatic run_grant_window();
+    int          contexts [$];
+    int          no_ends [$];
+    ingest_page  plan [$];
+    ingest_page  late;
+    longint      release_cycle;
+
+    foreach (GRANT_LEADS[i]) begin
+      pick_contexts(contexts, 8, -1);
+      plan.delete();
+      plan.push_back(good_page(contexts[0], constant_page(8'hF1), 1'b0));
+      for (int f = 2; f < 5; f++) begin
+        plan.push_back(random_good_page(contexts[f], 1'b1));
+      end
+      plan.push_back(good_page(contexts[0], page_of(shaped_write(rng, PAGE_BYTES, no_ends), 0), 1'b1));
+      for (int f = 5; f < 8; f++) begin
+        plan.push_back(random_good_page(contexts[f], 1'b1));
+      end
+      late = random_good_page(contexts[1], 1'b1);
+
+      send_all(plan);
+      hold_last_beat = 1'b1;
+      fork
+        send_page(late);
+        begin
+          while (model.expected[contexts[0]].size() > 2) begin
+            @(negedge clk);
+          end
+          release_cycle = context_desc_cycle[contexts[0]] + context_desc_gap[contexts[0]] - GRANT_LEADS[i];
+          while (cycle < release_cycle) begin
+            @(negedge clk);
+          end
+          hold_last_beat = 1'b0;
+        end
+      join
+      drain();
     end
   endtask
 
@@ -1280,6 +1341,72 @@ module dedup_tb;
     end
   endtask
 
+  // MARCH AT THE SRAM PINS
+  // The SRAM models log their enabled cycles. In an idle block each SRAM must
+  // see the March alone, 10 operations a word, and the partitions' Marches
+  // must start in the same cycle. The top's own controller starts a cycle
+  // ahead, because the partitions register bist_start at their pins.
+  localparam int TOP_LEAD_CYCLES = 1;
+
+  task automatic run_idle_bist(input logic [21:0] expected, input bit second_start, output int march_cycles);
+    longint      start [SRAMS];
+    int          count [SRAMS];
+    int          words [SRAMS];
+    logic [21:0] seen;
+
+    sram_test_pkg::start_log();
+    run_bist(expected, good_pages, second_start, march_cycles);
+    sram_test_pkg::logging = 1'b0;
+
+    seen = '0;
+    foreach (sram_test_pkg::accesses[path]) begin
+      for (int s = 0; s < SRAMS; s++) begin
+        if (contains(path, sram_name(s))) begin
+          seen[s] = 1'b1;
+          start[s] = sram_test_pkg::first_access[path] + (s >= 18 ? TOP_LEAD_CYCLES : 0);
+          count[s] = sram_test_pkg::accesses[path];
+          words[s] = sram_test_pkg::words[path];
+        end
+      end
+    end
+
+    for (int s = 0; s < SRAMS; s++) begin
+      if (!seen[s]) begin
+        fail($sformatf("%s was not enabled during BIST", sram_name(s)));
+      end else begin
+        if (count[s] != 10 * words[s]) begin
+          fail($sformatf("%s was enabled in %0d cycles of an idle BIST, the March needs %0d", sram_name(s),
+                         count[s], 10 * words[s]));
+        end
+        if (seen[0] && start[s] != start[0]) begin
+          fail($sformatf("the March of %s started %0d cycles after that of %s", sram_name(s),
+                         start[s] - start[0], sram_name(0)));
+        end
+      end
+    end
+  endtask
+
+  // FAULT KINDS
+  // Each faulty SRAM then takes a stuck bit in each sixteen-bit compare
+  // group in turn, so that no group of the comparator is left unchecked, and
+  // last a coupling fault that only the March's downward elements find.
+  localparam int STUCK_PASSES = 16;
+  localparam int STUCK_STRIDE = 17;   // one bit in each group of a 256-bit word
+
+  task automatic run_fault_kinds(input logic [21:0] expected);
+    int march_cycles;
+
+    for (int pass = 0; pass < STUCK_PASSES; pass++) begin
+      sram_test_pkg::stuck_bit = STUCK_STRIDE * pass;
+      run_idle_bist(expected, 1'b0, march_cycles);
+    end
+    sram_test_pkg::fault_kind = sram_test_pkg::FAULT_COUPLING;
+    run_idle_bist(expected, 1'b0, march_cycles);
+
+    sram_test_pkg::fault_kind = sram_test_pkg::FAULT_STUCK;
+    sram_test_pkg::stuck_bit = 0;
+  endtask
+
   // The injected fault is bit 0 of word 1 stuck at 1, and it stays after
   // BIST. Traffic here avoids context 1 and keeps bit 0 of the first 64
   // bytes of every page at 1, so that the fault cannot change a descriptor.
@@ -1319,7 +1446,7 @@ module dedup_tb;
     $display("BIST_RESULT expected %h", expected);
 
     // IDLE
-    run_bist(expected, 0, 1'b1, march_cycles);
+    run_idle_bist(expected, 1'b1, march_cycles);
     repeat (3000) @(negedge clk);
     check_status();
 
@@ -1371,9 +1498,13 @@ module dedup_tb;
     // this checks each wrapper's bypass register bit by bit.
     @(negedge clk);
     test_mode = 1'b1;
-    run_bist(22'd0, good_pages, 1'b0, march_cycles);
+    run_idle_bist(22'd0, 1'b0, march_cycles);
     @(negedge clk);
     test_mode = 1'b0;
+
+    if (expected != 22'd0) begin
+      run_fault_kinds(expected);
+    end
   endtask
 
   // REGISTERS
