@@ -61,6 +61,21 @@ module dedup_tb;
     return $sformatf("dut.u_context_store.g_ram[%0d].u_ram", index - 18);
   endfunction
 
+  // A netlist flattened for simulation renames the instances on the way to
+  // an SRAM (u_hash_ram.u_ram.u_ram becomes u_u_hash_ram.u_ram), so a model's
+  // path is matched by the names that survive: the level's instance and the
+  // SRAM's own.
+  function automatic bit sram_at(input string path, input int index);
+    if (index < 2) begin
+      return contains(path, "u_chunker.") && contains(path, index == 0 ? "hash_ram" : "length_ram");
+    end
+    if (index < 18) begin
+      return contains(path, $sformatf("u_lane%0d.", (index - 2) / 4))
+             && contains(path, $sformatf("g_buffer[%0d]", (index - 2) % 4));
+    end
+    return contains(path, "u_context_store") && contains(path, $sformatf("g_ram[%0d]", index - 18));
+  endfunction
+
   // PORTS
   logic         clk;
   logic         rst_n;
@@ -1361,7 +1376,7 @@ module dedup_tb;
     seen = '0;
     foreach (sram_test_pkg::accesses[path]) begin
       for (int s = 0; s < SRAMS; s++) begin
-        if (contains(path, sram_name(s))) begin
+        if (sram_at(path, s)) begin
           seen[s] = 1'b1;
           start[s] = sram_test_pkg::first_access[path] + (s >= 18 ? TOP_LEAD_CYCLES : 0);
           count[s] = sram_test_pkg::accesses[path];
