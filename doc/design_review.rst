@@ -171,11 +171,12 @@ The status column says how far the covering test or run has got:
        with extracted parasitics and 5% OCV. Hold repair at both corners.
      - Flat timing script (``make check-flat-timing``), every mode at SS
        and FF with each level's extracted parasitics.
-     - run on the final layouts: hold met at SS (+34.6 ps); at FF it
-       misses by 2.3 ps on ingest inputs of the top, whose budget counts
-       from the flat mean clock arrival (-22.3 ps before the ECO padded the
-       partitions' clock pins to the top's mean); setup met in scan mode,
-       one func end misses; all listed
+     - run on the final layouts in every mode: setup +11.9 ps and hold
+       +34.9 ps at SS, hold +11.3 ps at FF. It missed twice before. Hold at
+       FF missed by 2.3 ps on ingest inputs, whose budget counts there from
+       a lane register, so the ECO now repairs those inputs 13 ps beyond
+       their budget. Setup missed by 37.2 ps from the core reset
+       synchronizer to ``s_axis_tready``, a false path (L-2).
    * - R2-2
      - serious
      - The chunker's bypass hands on the state of a dropped page or misses a
@@ -229,3 +230,37 @@ The status column says how far the covering test or run has got:
      - Testbench ``reset_cfg`` (a short pulse at every cycle of an access,
        the acknowledge cycle included). It fails on the old gating.
      - testbench failed on the old gating and passes on the RTL
+   * - L-2
+     - minor
+     - Flat timing read 37.2 ps of negative setup slack from the core reset
+       synchronizer's second stage to ``s_axis_tready``, through the pin
+       gate. That stage rises on an edge only at the end of a reset, when
+       the handshake register behind the gate has been held low by the
+       synchronous reset, so the pin cannot change on that path.
+     - The paths from both synchronizers' second stages to the three gated
+       handshake outputs are false paths in the top's constraints.
+     - An assertion bound into the RTL bench (``make check-assertions``)
+       checks each handshake register at every release. A copy of the
+       ingest port whose ready register sets in reset fails it.
+     - assertion passes on the RTL and failed on the broken copy
+   * - L-3
+     - minor
+     - With ``rst_n`` and ``cfg_rst_n`` held low from time zero, the RTL's
+       handshake outputs were unknown until the first clock edge, because a
+       flop written in RTL is cleared only on an edge of its reset. The
+       netlists, whose kit flops clear on the level, were correct.
+     - The synchronizer stages are the kit's flop with asynchronous clear,
+       as synthesis had chosen.
+     - Four-state reset check (``make check-reset``) on the RTL.
+     - check failed on the RTL before and passes on the RTL and netlists
+   * - L-4
+     - minor
+     - The specification said that ``bist_start`` starts all six March
+       controllers together. The partitions register it at their pins, so
+       their controllers start one cycle after the top's.
+     - The specification now states the one-cycle lead. The eight quiet
+       cycles around each select change hold for both.
+     - Testbench ``mbist``: after each idle BIST every SRAM must have been
+       enabled exactly 10 times its words, and the March starts must differ
+       by that one cycle only.
+     - testbench passed on the RTL

@@ -435,9 +435,18 @@ All other flops use a synchronous reset or none, because ASAP7 has no scan
 flop with an asynchronous reset. The partitions get the top's synchronized
 ``rst_n`` and flop it at the pin like any other input.
 
-``s_axis_tready`` and ``desc_valid`` are gated at the pin by the raw ``rst_n``
-and ``cfg_ack`` by the raw ``cfg_rst_n``. A registered output would still
-complete a transfer on the first edge after the reset is asserted.
+``s_axis_tready`` and ``desc_valid`` are gated at the pin by the output of
+the ``rst_n`` synchronizer, and ``cfg_ack`` by that of the ``cfg_rst_n``
+synchronizer. Each falls with its pin and rises two edges after it. A
+registered output would still complete a transfer on the first edge after
+the reset is asserted.
+
+The synchronizer's second stage rises on an edge only when the handshake
+register behind the same gate has been held low by the synchronous reset,
+so the pin cannot change on that path. The top's constraints make the three
+paths false, and an assertion in the testbench checks the register at every
+release. The synchronizer's two stages are kit flops with an asynchronous
+clear, which acts on the level of the reset as in silicon.
 
 What a reset alone does at the ports is defined in *Interface of dedup_top*,
 section Resets. Inside, ``rst_n`` does the following:

@@ -1,11 +1,12 @@
 Sign-off pass of every level
 ============================
 
-Whole ``signoff run -j N --record`` of each level on the layouts of commit
-``300b34b`` (the chunker's and the lane's layouts are those of ``84be855``,
-which that commit left unchanged): SIGNOFF PASS at all three levels. The
-changes that took the top from its first whole run (three misses) to this
-pass are recorded in ``runs/top_grid.rst``.
+Whole ``signoff run -j 8 --record`` of each level at commit ``53532fe``:
+SIGNOFF PASS at all three levels. The chunker's and the lane's layouts are
+those of ``84be855`` (the same files, checked by checksum), and the top's
+that of ``965e55d``. The changes that took the top from its first whole run
+(three misses) to a pass are in ``runs/top_grid.rst``, and those that closed
+flat timing since the pass of ``300b34b`` in ``runs/flat_timing_close.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -21,15 +22,15 @@ pass are recorded in ``runs/top_grid.rst``.
    * - setup, func and mbist, SS (ps)
      - +32.8
      - +1.8
-     - +19.9
+     - +11.4
    * - setup, scan, SS (ps)
      - +1,549
      - +1,185
-     - +1,179
+     - +1,088
    * - hold, worst corner (ps)
      - +6.3 (FF)
      - +11.7 (FF)
-     - +12.3 (FF)
+     - +12.2 (FF)
    * - static IR drop
      - 0.55%
      - 0.39%
@@ -37,14 +38,14 @@ pass are recorded in ``runs/top_grid.rst``.
    * - placed cells
      - 12,652
      - 43,841
-     - 56,885
+     - 55,059
    * - clock slew (ps)
      - 30.3
      - 30.1
-     - 37.3
+     - 32.8
    * - mutants, all and control
-     - 93%, 80%
-     - 90%, 90%
+     - 97%, 95%
+     - 93%, 95%
      - 87%, 90%
    * - power (mW)
      - 14.6
@@ -52,37 +53,44 @@ pass are recorded in ``runs/top_grid.rst``.
      - 269.9 (with the partitions and SRAMs)
 
 The lane's setup margin, +1.8 ps, is thin; its worst ends are the engines'
-round logic and the input flops of its west pins.
+round logic and the input flops of its west pins. The top's worst setup
+ends are the ingest inputs, whose hold buffers the ECO adds for flat timing.
+
+The mutant figures rose at the partitions because the testbench now counts
+every SRAM's enabled cycles in an idle BIST, moves a stuck bit through every
+compare group and adds a coupling fault, and holds a page back until another
+page of the same lane is being granted. The survivors left are listed with
+their reasons in ``signoff/*.verify.toml``.
 
 The top's run, as printed::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  placement    4 of 4 items passed, 31 s
-   PASS  size         2 of 2 items passed, 32 s
-   PASS  structure    7 of 7 items passed, 39 s
-   PASS  design       14 of 14 items passed, 68 s
-   PASS  equiv        6 of 6 items passed, 111 s
-   PASS  grid         7 of 7 items passed, 143 s
-   PASS  parasitics   3 of 3 items passed, 335 s
-   PASS  bench        16 of 16 items passed, 361 s
-   PASS  electrical   19 of 19 items passed, 371 s
-   PASS  slack        63 of 63 items passed, 394 s
-   PASS  corners      14 of 14 items passed, 404 s
-   PASS  rtl          6 of 6 items passed, 455 s
-   PASS  coverage     4 of 4 items passed, 461 s
-   PASS  crossings    10 of 10 items passed, 463 s
-   PASS  macros       15 of 15 items passed, 487 s
-   PASS  power        4 of 4 items passed, 495 s
-   PASS  exceptions   3 of 3 items passed, 542 s
-   PASS  clocks       24 of 24 items passed, 542 s
-   PASS  constrained  26 of 26 items passed, 542 s
-   PASS  sdc          30 of 30 items passed, 546 s
-   PASS  gatesim      24 of 24 items passed, 612 s
-   PASS  ir           2 of 2 items passed, 694 s
-   PASS  routing      6 of 6 items passed, 736 s
-   PASS  lvs          7 of 7 items passed, 897 s
-   PASS  mutants      2 of 2 items passed, 1788 s
-   PASS  drc          3 of 3 items passed, 2647 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  placement    4 of 4 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  design       14 of 14 items passed, 64 s
+   PASS  equiv        6 of 6 items passed, 85 s
+   PASS  grid         7 of 7 items passed, 172 s
+   PASS  crossings    10 of 10 items passed, 195 s
+   PASS  parasitics   3 of 3 items passed, 387 s
+   PASS  electrical   19 of 19 items passed, 404 s
+   PASS  slack        63 of 63 items passed, 410 s
+   PASS  corners      14 of 14 items passed, 416 s
+   PASS  bench        16 of 16 items passed, 460 s
+   PASS  coverage     4 of 4 items passed, 466 s
+   PASS  rtl          6 of 6 items passed, 466 s
+   PASS  power        4 of 4 items passed, 571 s
+   PASS  macros       15 of 15 items passed, 605 s
+   PASS  gatesim      24 of 24 items passed, 646 s
+   PASS  clocks       24 of 24 items passed, 663 s
+   PASS  constrained  26 of 26 items passed, 663 s
+   PASS  exceptions   3 of 3 items passed, 663 s
+   PASS  sdc          30 of 30 items passed, 664 s
+   PASS  routing      6 of 6 items passed, 783 s
+   PASS  ir           2 of 2 items passed, 812 s
+   PASS  lvs          7 of 7 items passed, 915 s
+   PASS  mutants      2 of 2 items passed, 2008 s
+   PASS  drc          3 of 3 items passed, 2798 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF PASS dedup_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -90,13 +98,18 @@ The top's run, as printed::
 Own checks on the same layouts
 ------------------------------
 
-``make check-scan``: every chain of every level shifts on the final
-netlists (longest 106, 245 and 321 flops). ``make check-mbist
-MBIST_STAGE=final``: all 22 fail bits seen, 2,579 cycles. ``make
-check-measures``: SLVT 4.0%, 9.2% and 5.6%, one test mux on every SRAM pin,
-outline 505.3 x 251.6 um. ``make check-floorplan``: passes. ``make
-check-reset``: the netlists pass, the RTL fails as listed in
-``signoff/pending``.
+- ``make check-scan``: every chain of every level shifts on the final
+  netlists (longest 106, 245 and 321 flops).
+- ``make check-mbist MBIST_STAGE=final``: all 22 fail bits seen, 2,579
+  cycles.
+- ``make check-reset``: the RTL, the synthesized and the final netlists of
+  every level pass.
+- ``make check-measures``: SLVT 4.0%, 9.2% and 4.9%, one test mux on every
+  SRAM pin, outline 505.3 x 251.6 um.
+- ``make check-assertions``: no SRAM enable within eight cycles of a BIST
+  select change, and every handshake register low when its reset gate
+  opens, in five runs.
+- ``make check-faults``: every check fails on its broken copy.
 
 ``make check-flat-timing``, with each level's sign-off parasitics:
 
@@ -109,22 +122,25 @@ check-reset``: the netlists pass, the RTL fails as listed in
      - hold WNS (ps)
    * - func, mbist
      - SS
-     - -37.2
-     - +34.6
-   * - func, mbist, scan
+     - +11.9
+     - +34.9
+   * - func, mbist
      - FF
-     - +93.8 (func), +1,155.3 (scan)
-     - -2.3
+     - +155.2
+     - +11.3
    * - scan
      - SS
-     - +519.9
-     - +34.6
+     - +546.8
+     - +34.9
+   * - scan
+     - FF
+     - +1,139.8
+     - +11.3
 
-On the layout before the ECO padded the partitions' clock pins (commit
-``84be855``, which also passed the top's whole run), flat hold at FF read
--22.3 ps (TNS -1,628 ps) and flat setup +15.6 ps. The padding took hold to
--2.3 ps (TNS -24.1 ps), and the flat setup of ``s_axis_tready`` from the
-core reset synchronizer went to -37.2 ps: the flat mean clock arrival, from
-which that output's budget counts, still sits about 40 ps below the top's
-own mean, and that synchronizer's flop is clocked about 45 ps after the
-top's mean. Both misses are listed in ``signoff/pending``.
+Earlier pass
+------------
+
+The layouts of ``300b34b`` passed every level's whole run too, with the top
+at +19.9 ps of setup, +12.3 ps of hold and 56,885 cells, but flat timing
+missed there (-37.2 ps of setup, -2.3 ps of hold at FF), and the four-state
+reset check failed on the RTL.

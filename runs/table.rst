@@ -134,3 +134,13 @@ Runs
      - 0
      - 56,885
      - 13,019
+   * - flat_timing_close
+     - dedup_top
+     - sign-off PASS, flat timing met
+     - +11.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 55,059
+     - 6,471

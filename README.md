@@ -21,40 +21,40 @@ top's logic and `u_chunker` in its middle, and the east strip with the
 descriptor output stage. `make picture-dedup_top` draws it.
 
 **Every level passes its whole sign-off run (SIGNOFF PASS): `chunker`,
-`hash_lane` and `dedup_top`.** The project's own checks pass too, except
-two listed in `signoff/pending`: flat timing across the levels misses hold
-at the fast corner on the top's ingest inputs (-22.3 ps), and the four-state
-reset check fails on the RTL alone (the netlists pass).
+`hash_lane` and `dedup_top`.** The project's own checks pass too, flat
+timing across the levels included, and `signoff/pending` lists nothing.
 
 ## Targets
 
-Figures come from commit `300b34b`, built with `make` at its default of 8
-threads (the chunker's layout is the same at 4 and 8 threads). Sign-off
-figures are from the whole `signoff run` of each level (records in
-`runs/signoff_pass.rst`); the SRAMs have typical-only views, so their timing
-is an estimate, as is the power of the partitions and SRAMs at the top.
+Figures come from commit `53532fe`, built with `make` at its default of 8
+threads (the chunker's layout is the same at 4 and 8 threads). The
+partitions' layouts are unchanged since `84be855` and the top's since
+`965e55d`. Sign-off figures are from the whole `signoff run` of each level
+at `53532fe` (records in `runs/signoff_pass.rst`); the SRAMs have
+typical-only views, so their timing is an estimate, as is the power of the
+partitions and SRAMs at the top.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS and FF, all modes | WNS +32.8 ps chunker, +1.8 ps hash_lane, +19.9 ps func and mbist top; scan mode +1,549 ps chunker, +1,185 ps hash_lane, +1,179 ps top | sign-off `slack` |
-| hold | SS and FF, all modes | +6.3 ps chunker, +11.7 ps hash_lane, +12.3 ps top | sign-off `slack` |
-| hold and setup across levels | flat, SS and FF, all modes | hold +34.6 ps at SS, -2.3 ps at FF (miss, ingest inputs); setup -37.2 ps func and mbist (miss, one end), +519.9 ps scan | `make check-flat-timing` |
+| core clock, setup | 943 ps at SS and FF, all modes | WNS +32.8 ps chunker, +1.8 ps hash_lane, +11.4 ps func and mbist top; scan mode +1,549 ps chunker, +1,185 ps hash_lane, +1,088 ps top | sign-off `slack` |
+| hold | SS and FF, all modes | +6.3 ps chunker, +11.7 ps hash_lane, +12.2 ps top | sign-off `slack` |
+| hold and setup across levels | flat, SS and FF, all modes | hold +34.9 ps at SS, +11.3 ps at FF; setup +11.9 ps func and mbist, +546.8 ps scan | `make check-flat-timing` |
 | throughput, 16 contexts | 95% of min(8, 0.95 x engines) | 7.745 bytes per cycle, 102% of 7.6 | testbench run `workload` |
 | SHA engines | 8 to 16 in total | 8 (2 per lane) | testbench run `workload` |
 | one context alone | about 0.93 bytes per cycle | 0.932 | testbench run `single` |
-| size | about 118,000 cells, 22 SRAMs | 12,652 + 4 x 43,841 + 56,885 = 244,901 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's hold buffers (about 8,600) come on top; every level is within sign-off's size limit | sign-off `placement`, `size` |
+| size | about 118,000 cells, 22 SRAMs | 12,652 + 4 x 43,841 + 55,059 = 243,075 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's hold buffers come on top; every level is within sign-off's size limit | sign-off `placement`, `size` |
 | outline | twice as wide as tall | 505.3 x 251.6 um (2.01) | `make check-measures` |
 | utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; 56.8% chunker, 59.2% hash_lane placed and routed | `make check-floorplan`, sign-off `placement` |
 | channels | at most 12 um | 11.93 um | `make check-floorplan` |
-| SLVT share | at most 25% per level | 4.0% chunker, 9.2% hash_lane, 5.6% top | `make check-measures` |
+| SLVT share | at most 25% per level | 4.0% chunker, 9.2% hash_lane, 4.9% top | `make check-measures` |
 | routing layers | M1 to M6 in partitions, M7 at the top | as set; routing check clean | sign-off `routing` |
 | static IR drop | 1% per partition, 2% at the top | 0.55% chunker, 0.39% hash_lane, 1.92% VDD and 1.69% VSS top | sign-off `ir` |
-| clock slew | ASAP7 limit | 30 ps chunker, 30 ps hash_lane, 37 ps top | sign-off `clocks` |
+| clock slew | ASAP7 limit | 30 ps chunker, 30 ps hash_lane, 33 ps top | sign-off `clocks` |
 | test muxes on SRAM pins | at most one 2-input mux | one on every pin of all 22 SRAMs | `make check-measures` |
 | March C- | all 22 macros within 20,000 cycles | 2,579 cycles, all 22 fail bits seen on the final netlists | `make check-mbist MBIST_STAGE=final` |
 | scan chains | at most 350 flops | longest 106 chunker, 245 hash_lane, 321 top; every chain shifts on the final netlists | `make check-scan` |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 93% and 80% chunker, 90% and 90% hash_lane, 87% and 90% top | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 97% and 95% chunker, 93% and 95% hash_lane, 87% and 90% top | sign-off `mutants` |
 | marks to the lane | within 10 cycles of the last beat | 9 cycles by construction | doc/partitions.rst |
 
 ## Sign-off
@@ -71,19 +71,22 @@ The project's sign-off is the machine's `signoff` command, configured in
 
 Checks that the command does not make are the project's own, in
 `scripts/checks` (`make checks`, and `make check-faults`, which breaks a copy
-for each check and expects it to fail). Three of their results stand as
-misses in `signoff/pending`. Flat timing across the levels misses hold at
-the fast corner by 2.3 ps on some of the top's ingest inputs and setup by
-37.2 ps on one end, `u_core_reset.stage2` to `s_axis_tready`: both count
-their budgets from the mean clock arrival over the flat design, which sits
-below the top's own. The four-state reset check fails on the RTL alone,
-where the handshake outputs are unknown until the reset synchronizers'
-first clock edge when the resets are low from time zero (the synthesized
-and final netlists pass). `runs/signoff_pass.rst` and `runs/top_grid.rst`
-give the causes and what changed to reach the pass.
+for each check and expects it to fail). All of them pass on the final
+netlists and the RTL. Flat timing across the levels missed twice on the
+layouts of `300b34b`, on the top's ports, whose budgets count there from a
+lane register: setup by 37.2 ps from the core reset synchronizer to
+`s_axis_tready`, a false path that the constraints now name, with an
+assertion in the bench that shows it, and hold at FF by 2.3 ps on the
+ingest inputs, which the ECO now repairs 13 ps beyond their budget
+(`runs/flat_timing_close.rst`). The four-state reset check failed on the RTL
+alone, which the reset synchronizer's kit flops cured.
+`runs/signoff_pass.rst` gives the sign-off runs and `runs/top_grid.rst` what
+took the top to its first pass.
 
 The RTL is frozen at commit `541b729`; the specification gives the outline
-that each level's cell area sets at 52% utilization.
+that each level's cell area sets at 52% utilization. One change has come
+since, with its reason from a failing check: the reset synchronizer's
+stages became kit flops (`5fa2625`).
 
 ## Building and testing
 
@@ -92,8 +95,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs, for every level, the sign-off checks of the design description,
-the testbench, coverage and mutants, the BIST select assertion on the RTL
-bench and on a broken copy, takes `hash_lane` through placement, proves
+the testbench, coverage and mutants, the bench's assertions (BIST select
+quiet cycles and reset release) on the RTL and on broken copies, takes `hash_lane` through placement, proves
 that netlist equal to the RTL, runs the early sign-off of every level and
 the floorplan and scan check. `make` builds every level to GDS
 (`make final-LEVEL`, with the stages `synth`, `floorplan`, `pdn`, `place`,
