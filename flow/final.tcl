@@ -19,8 +19,11 @@ write_def $stage_dir/$level.def
 write_verilog $stage_dir/$level.v
 
 # RECORD
+# The port budgets count from the mean clock arrival, which the extracted
+# wires move, so the constraints are read again once the wires are known.
 extract_layout
 write_spef $stage_dir/$level.spef
+read_constraints
 set cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
