@@ -56,6 +56,12 @@ The lane's setup margin, +1.8 ps, is thin; its worst ends are the engines'
 round logic and the input flops of its west pins. The top's worst setup
 ends are the ingest inputs, whose hold buffers the ECO adds for flat timing.
 
+The flow's own record reads less setup on the same ports: +3.2 ps at the top
+and +0.7 ps in the lane. At the top both count from reference registers
+clocked within 0.5 ps of each other, but the flow's extraction has the
+ingest flops' clock arrive about 7 ps earlier at SS than sign-off's does,
+on the same leaf buffer. The lane's difference was not examined.
+
 The mutant figures rose at the partitions because the testbench now counts
 every SRAM's enabled cycles in an idle BIST, moves a stuck bit through every
 compare group and adds a coupling fault, and holds a page back until another
@@ -136,6 +142,13 @@ Own checks on the same layouts
      - FF
      - +1,139.8
      - +11.3
+
+Rebuild from a clean clone
+--------------------------
+
+A clean clone of ``115c63a`` with an empty ``build/`` ran ``make all`` at 8
+threads in 6.5 minutes, and its GDS, netlists, DEFs and chain lists of all
+three levels are byte for byte those that the sign-off runs read.
 
 Earlier pass
 ------------
