@@ -143,6 +143,14 @@ Own checks on the same layouts
      - +1,139.8
      - +11.3
 
+Release bars
+------------
+
+``signoff run -j 8 --release`` of each level at ``7aebdb4``, on the same
+layouts: SIGNOFF PASS at all three, with 28, 28 and 30 checks. The release
+runs add ``record``, which found every main figure within 2% of
+``runs/signoff.csv``.
+
 Rebuild from a clean clone
 --------------------------
 

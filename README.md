@@ -21,7 +21,8 @@ top's logic and `u_chunker` in its middle, and the east strip with the
 descriptor output stage. `make picture-dedup_top` draws it.
 
 **Every level passes its whole sign-off run (SIGNOFF PASS): `chunker`,
-`hash_lane` and `dedup_top`.** The project's own checks pass too, flat
+`hash_lane` and `dedup_top`, under the release bars too
+(`signoff run --release`).** The project's own checks pass too, flat
 timing across the levels included, and `signoff/pending` lists nothing.
 
 ## Targets
@@ -65,9 +66,12 @@ The project's sign-off is the machine's `signoff` command, configured in
 
 | level | verdict | open items |
 |---|---|---|
-| `chunker` | SIGNOFF PASS, 27 checks | none |
-| `hash_lane` | SIGNOFF PASS, 27 checks | none |
-| `dedup_top` | SIGNOFF PASS, 29 checks | none |
+| `chunker` | SIGNOFF PASS, 27 checks; with `--release` 28 | none |
+| `hash_lane` | SIGNOFF PASS, 27 checks; with `--release` 28 | none |
+| `dedup_top` | SIGNOFF PASS, 29 checks; with `--release` 30 | none |
+
+The release runs were made at commit `7aebdb4`, on the same layouts, and
+each also compared its figures with `runs/signoff.csv`.
 
 Checks that the command does not make are the project's own, in
 `scripts/checks` (`make checks`, and `make check-faults`, which breaks a copy
