@@ -16,7 +16,7 @@ RUN_PNR = env LEVEL=$* $(PNR) -exit -no_init -threads $(NUM_THREADS)
 LEVEL_SETUP = flow/setup.tcl flow/levels/$*.tcl flow/levels/common.tcl flow/levels/partition.tcl constraints/$* \
   $(wildcard constraints/*.tcl)
 
-.PHONY: all test ci check-floorplan pictures power-sources handoff scan-lists \
+.PHONY: all test ci signoff check-floorplan pictures power-sources handoff scan-lists \
   $(foreach stage,synth floorplan pdn place cts route eco final abstract picture bench early signoff equiv,$(LEVELS:%=$(stage)-%))
 
 all: $(LEVELS:%=final-%) pictures
@@ -123,6 +123,21 @@ $(LEVELS:%=picture-%): picture-%: final-%
 	  sh -c "env LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	    -threads $(NUM_THREADS) scripts/layout_picture.tcl && \
 	    convert $(BUILD)/$*/picture/$*_full.png -resize 640x -colors 32 PNG8:$(BUILD)/$*/picture/$*.png"
+
+# SIGN-OFF
+# Every level to GDS and the whole sign-off run of each, the partitions first,
+# because the top's levels check reads their runs, then the project's own
+# checks on the final netlists. SIGNOFF_ARGS=--release applies the release
+# bars. The top's signoff-LEVEL run needs the partitions' runs in place.
+SIGNOFF_ARGS ?=
+signoff: all
+	for level in $(LEVELS); do \
+	  signoff run -j $(NUM_THREADS) signoff/$$level.toml $(SIGNOFF_ARGS) || exit 1; \
+	done
+	$(MAKE) --no-print-directory checks MBIST_STAGE=final
+
+$(LEVELS:%=signoff-%): signoff-%: final-%
+	signoff run -j $(NUM_THREADS) signoff/$*.toml $(SIGNOFF_ARGS)
 
 # CHECKS
 $(LEVELS:%=bench-%): bench-%:
