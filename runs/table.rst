@@ -144,3 +144,13 @@ Runs
      - 0
      - 55,059
      - 6,471
+   * - top_buffers
+     - dedup_top
+     - final layout, flow only (tree stage pads the partitions; not kept)
+     - -7.3
+     - -43.1
+     - +12.5
+     - 0
+     - 0
+     - 53,138
+     - 6,323
