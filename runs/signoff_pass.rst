@@ -158,6 +158,26 @@ A clean clone of ``115c63a`` with an empty ``build/`` ran ``make all`` at 8
 threads in 6.5 minutes, and its GDS, netlists, DEFs and chain lists of all
 three levels are byte for byte those that the sign-off runs read.
 
+Release run with make signoff
+-----------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone of
+``ebb4520`` with an empty ``build/`` took 79 minutes: 5 to rebuild every
+level, whose GDS came out byte for byte the same, about 8 for the chunker's
+run, 17 for the lane's, 46 for the top's (drc alone 2,746 s, mutants
+2,018 s, side by side) and 3 for the own checks. Its last lines::
+
+   SIGNOFF PASS chunker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hash_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dedup_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   scan shift dedup_top final: PASS 157 chains, longest 321 flops, 38585 scan flops, 38615 scan enables, capture changed 19417 bits
+   reset check dedup_top final: PASS 3 control outputs over 32 cycles after 43 in reset
+   mbist netlist dedup_top final: PASS 3 runs, 22 of 22 fail bits seen set, BIST_CYCLES at most 2579 (limit 20000), partitions as chunker final, hash_lane final
+   flat timing final with extracted parasitics: PASS setup WNS 11.9 ps (func slow), hold WNS 11.3 ps (func fast), 6 sessions
+   outline dedup_top final: PASS 505.3 x 251.6 um, ratio 2.008 (plan 2)
+
+The figures equal those of the whole runs above.
+
 Earlier pass
 ------------
 

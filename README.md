@@ -43,7 +43,7 @@ partitions and SRAMs at the top.
 | throughput, 16 contexts | 95% of min(8, 0.95 x engines) | 7.745 bytes per cycle, 102% of 7.6 | testbench run `workload` |
 | SHA engines | 8 to 16 in total | 8 (2 per lane) | testbench run `workload` |
 | one context alone | about 0.93 bytes per cycle | 0.932 | testbench run `single` |
-| size | about 118,000 cells, 22 SRAMs | 12,652 + 4 x 43,841 + 55,059 = 243,075 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's hold buffers come on top; every level is within sign-off's size limit | sign-off `placement`, `size` |
+| size | about 118,000 cells, 22 SRAMs | 12,652 + 4 x 43,841 + 55,059 = 243,075 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's hold buffers come on top (`runs/top_buffers.rst`); every level is within sign-off's size limit | sign-off `placement`, `size` |
 | outline | twice as wide as tall | 505.3 x 251.6 um (2.01) | `make check-measures` |
 | utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; 56.8% chunker, 59.2% hash_lane placed and routed | `make check-floorplan`, sign-off `placement` |
 | channels | at most 12 um | 11.93 um | `make check-floorplan` |
@@ -70,8 +70,12 @@ The project's sign-off is the machine's `signoff` command, configured in
 | `hash_lane` | SIGNOFF PASS, 27 checks; with `--release` 28 | none |
 | `dedup_top` | SIGNOFF PASS, 29 checks; with `--release` 30 | none |
 
-The release runs were made at commit `7aebdb4`, on the same layouts, and
-each also compared its figures with `runs/signoff.csv`.
+The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+commit `ebb4520`, rebuilt every level (each GDS byte for byte the same as
+that of the commit above), passed the release bars at every level, each
+comparing its figures with `runs/signoff.csv`, and ran the own checks on
+the final netlists, which all passed. It took 79 minutes at 8 threads
+(`runs/signoff_pass.rst`).
 
 Checks that the command does not make are the project's own, in
 `scripts/checks` (`make checks`, and `make check-faults`, which breaks a copy
@@ -100,15 +104,23 @@ The test command, which CI runs, is:
 
 It runs, for every level, the sign-off checks of the design description,
 the testbench, coverage and mutants, the bench's assertions (BIST select
-quiet cycles and reset release) on the RTL and on broken copies, takes `hash_lane` through placement, proves
-that netlist equal to the RTL, runs the early sign-off of every level and
-the floorplan and scan check. `make` builds every level to GDS
-(`make final-LEVEL`, with the stages `synth`, `floorplan`, `pdn`, `place`,
-`cts`, `route`, `eco`, `final`), `make abstract-LEVEL` a level's LEF and
-timing views, `make handoff` collects GDS, netlist, SPEF, DEF, constraints
-and views of every level in `build/handoff`, `make scan-lists` copies the
-chain lists into `scan/`, and `make checks` runs the own checks. `make model` runs the two Murphi models (outside CI) and
-`make model-check` the Python reference model.
+quiet cycles and reset release) on the RTL and on broken copies, takes
+`hash_lane` through placement, proves that netlist equal to the RTL, runs
+the early sign-off of every level and the floorplan and scan check. The
+top's bench and mutants run beside the other steps. On a clean clone of
+`e0d14d3` with an empty home folder, `.ci/run` passed all 11 steps in 970 s
+at 4 threads.
+
+`make` builds every level to GDS (`make final-LEVEL`, with the stages
+`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`).
+`make signoff` builds every level, runs the whole sign-off of each, the
+partitions first, and then the own checks on the final netlists
+(`SIGNOFF_ARGS=--release` applies the release bars). `make abstract-LEVEL`
+writes a level's LEF and timing views, `make handoff` collects GDS,
+netlist, SPEF, DEF, constraints and views of every level in
+`build/handoff`, `make scan-lists` copies the chain lists into `scan/`, and
+`make checks` runs the own checks. `make model` runs the two Murphi models
+(outside CI) and `make model-check` the Python reference model.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and the synthesis, layout, simulation and equivalence tools
