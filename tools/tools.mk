@@ -6,6 +6,8 @@ SYNTH = tools/synth.sh
 # The Makefile adds -exit, -no_init and -threads, which may not be given twice.
 PNR = laypnr -no_splash
 OPENROAD_EXE = $(shell command -v laypnr)
+# Procedures that the flow scripts call where they are defined.
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # SIMULATION
 SIM = poppy sim --threads 4
