@@ -14,7 +14,7 @@ export BUILD_DIR := $(BUILD)
 STAGE := $(PYTHON) scripts/stage.py
 RUN_PNR = env LEVEL=$* $(PNR) -exit -no_init -threads $(NUM_THREADS)
 LEVEL_SETUP = flow/setup.tcl flow/levels/$*.tcl flow/levels/common.tcl flow/levels/partition.tcl constraints/$* \
-  $(wildcard constraints/*.tcl)
+  $(wildcard constraints/*.tcl) $(LAYOUT_HOOKS)
 
 .PHONY: all test ci signoff check-floorplan pictures power-sources handoff scan-lists \
   $(foreach stage,synth floorplan pdn place cts route eco final abstract picture bench early signoff equiv,$(LEVELS:%=$(stage)-%))

@@ -176,6 +176,7 @@ report_clock_skew
 read_constraints
 free_scan_enable
 set_wire_rc -clock -layer M5
+follow_extraction
 if {[info exists repair_on_global_routes] && $repair_on_global_routes} {
   set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
   global_route

@@ -8,6 +8,21 @@ file mkdir $stage_dir
 
 source flow/levels/$level.tcl
 
+# Hooks of the layout tool, from the make include. Where wire_estimates is
+# defined, it has the estimates follow extraction in the levels that set
+# estimates_follow_extraction. Both set_wire_rc and the platform's setRC.tcl
+# take that back, so it is called again after them.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc follow_extraction {} {
+  if {[info exists ::estimates_follow_extraction] && $::estimates_follow_extraction &&
+      [llength [info procs wire_estimates]]} {
+    wire_estimates
+  }
+}
+
 # LIBRARIES
 set cell_groups {AO INVBUF OA SEQ SIMPLE}
 set threshold_flavors {RVT LVT SLVT}
@@ -77,6 +92,7 @@ proc read_constraints {{root constraints} {mode func}} {
     utl::error FLW 1 "$sdc names objects that are not in the design"
   }
   source $::platform/setRC.tcl
+  follow_extraction
 }
 
 # EXTRACTION

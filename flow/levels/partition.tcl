@@ -28,3 +28,9 @@ set clock_layers {M4 M6}
 
 # PLACEMENT
 set place_density 0.62
+
+# WIRE ESTIMATES
+# Repair in the partitions works on estimates that follow extraction. The top
+# keeps the layer values, because its partition padding and the window of
+# the ingest inputs in flat timing are balanced on them.
+set estimates_follow_extraction 1
