@@ -1,6 +1,80 @@
 Sign-off pass of every level
 ============================
 
+Whole ``signoff run -j 8 --record`` of each level on the layouts of
+``6a0b63b``, where the partitions' repair works on estimates that follow
+extraction (``runs/wire_estimates.rst``): SIGNOFF PASS at all three levels.
+The runs were made in a second checkout of the same commit that has no locked
+limits beside it, so their ``lock`` check was not applicable. It ran apart
+with ``--only lock`` in the main checkout and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chunker
+     - hash_lane
+     - dedup_top
+   * - verdict
+     - PASS, 26 checks
+     - PASS, 26 checks
+     - PASS, 28 checks
+   * - setup, func and mbist, SS (ps)
+     - +20.2
+     - +22.3
+     - +43.0
+   * - setup, scan, SS (ps)
+     - +1,552
+     - +1,130
+     - +976
+   * - hold, worst corner (ps)
+     - +9.7 (FF)
+     - +9.3 (FF)
+     - +9.1 (FF)
+   * - static IR drop
+     - 0.58%
+     - 0.53%
+     - 1.93% VDD, 1.70% VSS
+   * - placed cells
+     - 12,554
+     - 43,254
+     - 54,474
+   * - clock slew (ps)
+     - 31.7
+     - 35.1
+     - 35.0
+   * - mutants, all and control
+     - 97%, 95%
+     - 93%, 95%
+     - 87%, 90%
+   * - power (mW)
+     - 14.6
+     - 54.7
+     - 271.5 (with the partitions and SRAMs)
+
+Against the layouts of ``53532fe`` below, the lane gained 20.5 ps of setup
+and the top 31.6 ps, and the chunker lost 12.6 ps, which its repair no
+longer spends on wires that estimates had priced too slow. Hold fell by 2.4
+ps in the lane and 3.1 ps at the top and rose by 3.4 ps in the chunker.
+
+The own checks on these layouts (``make checks MBIST_STAGE=final``) passed:
+
+- scan shift through every chain of every level (longest 106, 245 and 321
+  flops);
+- MBIST on the final netlists, all 22 fail bits seen, 2,579 cycles;
+- the four-state reset check on the RTL, synthesized and final netlists;
+- SLVT 4.7%, 9.4% and 5.9%, one test mux on every SRAM pin, outline
+  505.3 x 251.6 um;
+- the bench's assertions in five runs;
+- flat timing with each level's sign-off parasitics: setup +20.0 ps (func and
+  mbist at SS, +540.6 ps scan), hold +9.2 ps at FF and +35.4 ps at SS in
+  every mode, against +11.9 ps and +11.3 ps before.
+
+No release run (``--release``) has been made on these layouts.
+
+Pass on the layouts of ``53532fe``
+----------------------------------
+
 Whole ``signoff run -j 8 --record`` of each level at commit ``53532fe``:
 SIGNOFF PASS at all three levels. The chunker's and the lane's layouts are
 those of ``84be855`` (the same files, checked by checksum), and the top's
@@ -102,7 +176,7 @@ The top's run, as printed::
    SIGNOFF PASS dedup_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Own checks on the same layouts
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``make check-scan``: every chain of every level shifts on the final
   netlists (longest 106, 245 and 321 flops).
@@ -144,7 +218,7 @@ Own checks on the same layouts
      - +11.3
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run -j 8 --release`` of each level at ``7aebdb4``, on the same
 layouts: SIGNOFF PASS at all three, with 28, 28 and 30 checks. The release
@@ -152,14 +226,14 @@ runs add ``record``, which found every main figure within 2% of
 ``runs/signoff.csv``.
 
 Rebuild from a clean clone
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A clean clone of ``115c63a`` with an empty ``build/`` ran ``make all`` at 8
 threads in 6.5 minutes, and its GDS, netlists, DEFs and chain lists of all
 three levels are byte for byte those that the sign-off runs read.
 
 Release run with make signoff
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone of
 ``ebb4520`` with an empty ``build/`` took 79 minutes: 5 to rebuild every
@@ -179,7 +253,7 @@ run, 17 for the lane's, 46 for the top's (drc alone 2,746 s, mutants
 The figures equal those of the whole runs above.
 
 Earlier pass
-------------
+~~~~~~~~~~~~
 
 The layouts of ``300b34b`` passed every level's whole run too, with the top
 at +19.9 ps of setup, +12.3 ps of hold and 56,885 cells, but flat timing

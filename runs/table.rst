@@ -154,3 +154,43 @@ Runs
      - 0
      - 53,138
      - 6,323
+   * - wire_estimates
+     - chunker
+     - final layout, flow only (estimates follow extraction)
+     - +15.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 12,554
+     - 1,436
+   * - wire_estimates
+     - hash_lane
+     - final layout, flow only (estimates follow extraction)
+     - +15.6
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 43,254
+     - 6,306
+   * - wire_estimates
+     - dedup_top
+     - final layout, flow only (on the partitions above)
+     - +30.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 54,474
+     - 6,476
+   * - wire_estimates
+     - dedup_top
+     - final layout, flow only (tree stage pads the partitions; flat hold -8.0 ps; not kept)
+     - +17.2
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 46,550
+     - 5,811
