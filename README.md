@@ -110,7 +110,7 @@ quiet cycles and reset release) on the RTL and on broken copies, takes
 `hash_lane` through placement, proves that netlist equal to the RTL, runs
 the early sign-off of every level and the floorplan and scan check. The
 top's bench and mutants run beside the other steps. On a clean clone of
-`e0d14d3` with an empty home folder, `.ci/run` passed all 11 steps in 970 s
+`31e23e2` with an empty home folder, `.ci/run` passed all 11 steps in 936 s
 at 4 threads.
 
 `make` builds every level to GDS (`make final-LEVEL`, with the stages
