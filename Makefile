@@ -56,10 +56,16 @@ $(LEVELS:%=route-%): route-%: cts-%
 	  --inputs flow/route.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/cts/$*.odb -- \
 	  $(RUN_PNR) flow/route.tcl
 
+# At the top, the ECO then takes out the hold buffers that the extracted
+# layout shows to be surplus, timed in every mode first.
+RECOVERY_dedup_top := flow/hold_slack.tcl flow/hold_recovery.tcl
+RECOVERY_COMMAND = && for mode in func scan mbist; do env HOLD_MODE=\$$mode $(RUN_PNR) flow/hold_slack.tcl || exit 1; done \
+  && $(RUN_PNR) flow/hold_recovery.tcl
+
 $(LEVELS:%=eco-%): eco-%: route-%
 	$(STAGE) --name "eco $*" --dir $(BUILD)/$*/eco --outputs $*.odb $*.def \
-	  --inputs flow/eco.tcl flow/eco_scan.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/route/$*.odb -- \
-	  sh -c "$(RUN_PNR) flow/eco.tcl && $(RUN_PNR) flow/eco_scan.tcl"
+	  --inputs flow/eco.tcl flow/eco_scan.tcl $(RECOVERY_$*) $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/route/$*.odb -- \
+	  sh -c "$(RUN_PNR) flow/eco.tcl && $(RUN_PNR) flow/eco_scan.tcl$(if $(RECOVERY_$*), $(RECOVERY_COMMAND))"
 
 # The SRAMs have no layout in the kit and stay empty cells in the GDS.
 $(LEVELS:%=final-%): final-%: eco-%

@@ -63,36 +63,22 @@ if {[info exists partition_latency]} {
   }
 }
 if {[dict size $padding] || [misses]} {
-  remove_fillers
-  global_route -start_incremental
-  set step 0
-  dict for {pin cells} $padding {
-    for {set cell 0} {$cell < $cells} {incr cell} {
-      set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $insertion_buffer \
-        -buffer_name partition_clock_delay_$step -net_name partition_clock_delay_net_$step]
-      incr step
+  eco_round {
+    set step 0
+    dict for {pin cells} $padding {
+      for {set cell 0} {$cell < $cells} {incr cell} {
+        set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $insertion_buffer \
+          -buffer_name partition_clock_delay_$step -net_name partition_clock_delay_net_$step]
+        incr step
+      }
     }
-  }
-  if {$step} {
-    detailed_placement
-  }
-  repair_electrical
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
-  global_route -end_incremental
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+    if {$step} {
+      detailed_placement
+    }
+    repair_electrical
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+  } $stage_dir/drc.rpt
   misses
 }
-set violations [router_violations]
-
-write_db $stage_dir/$level.odb
-write_def $stage_dir/$level.def
-
-# REPORTS
-extract_layout
-report_check_types -max_slew -max_capacitance -violators
-puts [format "ECO %s: WNS %.1f ps, worst hold %.1f ps after the ECO, %d router violations" $level \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $violations]
+save_eco "the ECO"

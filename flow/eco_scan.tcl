@@ -25,18 +25,8 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO %s: worst hold %.1f ps between clocks in scan mode" $level $hold]
 
 if {$hold < $eco_hold_margin} {
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
-  global_route -end_incremental
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $stage_dir/drc_scan.rpt -verbose 1
-  set violations [router_violations]
-  write_db $stage_dir/$level.odb
-  write_def $stage_dir/$level.def
-  extract_layout
-  puts [format "ECO %s: worst hold %.1f ps between clocks in scan mode after repair, %d router violations" \
-    $level [sta::time_sta_ui [sta::worst_slack_cmd min]] $violations]
+  eco_round {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  } $stage_dir/drc_scan.rpt
+  save_eco "scan-mode hold repair"
 }

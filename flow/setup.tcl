@@ -199,3 +199,29 @@ proc open_after_tree {previous} {
   free_scan_enable
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
+
+# ECO ROUNDS
+# Edits on a routed layout run inside an incremental global route, with the
+# fillers out, and the nets that they touch are routed again.
+proc eco_round {edits drc_report} {
+  remove_fillers
+  global_route -start_incremental
+  uplevel 1 $edits
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $::fill_cells
+  global_connect
+  detailed_route -output_drc $drc_report -verbose 1
+}
+
+# The database is written before extraction, which drops the router's patches.
+proc save_eco {step} {
+  global stage_dir level
+  set violations [router_violations]
+  write_db $stage_dir/$level.odb
+  write_def $stage_dir/$level.def
+  extract_layout
+  report_check_types -max_slew -max_capacitance -violators
+  puts [format "ECO %s: WNS %.1f ps, worst hold %.1f ps after %s, %d router violations" $level \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $step $violations]
+}
