@@ -29,20 +29,20 @@ dedup_top,bench_lane2_pages,80
 dedup_top,bench_lane3_pages,80
 dedup_top,bench_sha_engines,8
 dedup_top,bench_single_bytes_per_cycle,0.932
-dedup_top,cell_area_um2,6476
+dedup_top,cell_area_um2,5844.33
 dedup_top,core_area_um2,127148
 dedup_top,die_area_um2,127161
 dedup_top,excepted_endpoints,3206
 dedup_top,exceptions,14
-dedup_top,hold_slack_ns,0.009078
+dedup_top,hold_slack_ns,0.009071
 dedup_top,max_delays_ns,9.943
 dedup_top,period_ns,0.943
-dedup_top,power_mw,271.475
-dedup_top,setup_slack_ns,0.043
+dedup_top,power_mw,271.447
+dedup_top,setup_slack_ns,0.04738
 dedup_top,synth_cells,24280
 dedup_top,throughput_share,1.01908
 dedup_top,timed_endpoints,55021
-dedup_top,wire_length_um,854212
+dedup_top,wire_length_um,846417
 hash_lane,bench_bist_cycles,2579
 hash_lane,bench_bytes_per_cycle,7.745
 hash_lane,bench_cycles,173922

@@ -1,6 +1,89 @@
 Sign-off pass of every level
 ============================
 
+Whole ``signoff run -j 8 --record`` of each level in the main checkout at
+commit ``9acce38``, on the layouts of ``2821877``, where the top's ECO takes
+out the hold buffers that its extracted layout shows to be surplus
+(``runs/hold_recovery.rst``): SIGNOFF PASS at all three levels, ``lock``
+included. The partitions' GDS is the same as in the pass on the layouts of
+``6a0b63b`` below, so only the top's figures moved. ``signoff/pending`` held
+one row of the project's own (``placed-cells``), which the command left out
+of its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chunker
+     - hash_lane
+     - dedup_top
+   * - verdict
+     - PASS, 27 checks
+     - PASS, 27 checks
+     - PASS, 29 checks
+   * - setup, func and mbist, SS (ps)
+     - +20.2
+     - +22.3
+     - +47.4
+   * - setup, scan, SS (ps)
+     - +1,552
+     - +1,130
+     - +1,274
+   * - hold, worst corner (ps)
+     - +9.7 (FF)
+     - +9.3 (FF)
+     - +9.1 (FF)
+   * - static IR drop
+     - 0.58%
+     - 0.53%
+     - 1.93% VDD, 1.70% VSS
+   * - placed cells
+     - 12,554
+     - 43,254
+     - 46,425
+   * - clock slew (ps)
+     - 31.7
+     - 35.1
+     - 35.1
+   * - mutants, all and control
+     - 97%, 95%
+     - 93%, 95%
+     - 87%, 90%
+   * - power (mW)
+     - 14.6
+     - 54.7
+     - 271.4 (with the partitions and SRAMs)
+
+The top's worst setup end is still the ingest input ``s_axis_tid[4]``, and
+its worst hold end the register port's ``cfg_addr[7]`` at FF, which the
+recovery step did not touch. The top's run, as printed, in part::
+
+   PASS  slack        63 of 63 items passed, 485 s
+   PASS  ir           2 of 2 items passed, 1215 s
+   PASS  mutants      2 of 2 items passed, 2018 s
+   PASS  drc          3 of 3 items passed, 2827 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS dedup_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks on these layouts passed (``make check-scan check-reset
+check-mbist check-assertions check-measures MBIST_STAGE=final`` and ``make
+check-flat-timing``):
+
+- scan shift through every chain of every level (longest 106, 245 and 321
+  flops);
+- MBIST on the final netlists, all 22 fail bits seen, 2,579 cycles;
+- the four-state reset check on the RTL, synthesized and final netlists;
+- SLVT 4.7%, 9.4% and 6.8%, one test mux on every SRAM pin, outline
+  505.3 x 251.6 um;
+- the bench's assertions in five runs;
+- flat timing with each level's sign-off parasitics: setup +20.0 ps (func and
+  mbist at SS, +540.8 ps scan), hold +9.3 ps at FF and +35.4 ps at SS in
+  every mode.
+
+Pass on the layouts of ``6a0b63b``
+----------------------------------
+
 Whole ``signoff run -j 8 --record`` of each level on the layouts of
 ``6a0b63b``, where the partitions' repair works on estimates that follow
 extraction (``runs/wire_estimates.rst``): SIGNOFF PASS at all three levels.

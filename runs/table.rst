@@ -194,3 +194,13 @@ Runs
      - 0
      - 46,550
      - 5,811
+   * - hold_recovery
+     - dedup_top
+     - sign-off PASS, flat timing met (ECO takes out surplus hold buffers)
+     - +47.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 46,425
+     - 5,844

@@ -21,33 +21,36 @@ top's logic and `u_chunker` in its middle, and the east strip with the
 descriptor output stage. `make picture-dedup_top` draws it.
 
 **Every level passes its whole sign-off run (SIGNOFF PASS): `chunker`,
-`hash_lane` and `dedup_top`, under the release bars too
-(`signoff run --release`).** The project's own checks pass too, flat
-timing across the levels included, and `signoff/pending` lists nothing.
+`hash_lane` and `dedup_top`.** The project's own checks pass too, flat
+timing across the levels included. One target is missed: the design is
+placed as 231,995 cells against the specification's 118,000 or so. The
+locked cell counts that sign-off's size check reads are twice the
+specification's estimates, so the check passes, and `signoff/pending` lists
+the miss as a row of the project's own (`placed-cells`).
 
 ## Targets
 
-Figures come from commit `6a0b63b`, built with `make` at its default of 8
-threads, where the partitions' repair works on wire estimates that follow
-extraction (`runs/wire_estimates.rst`). Sign-off figures are from the whole
-`signoff run` of each level on those layouts (records in
-`runs/signoff_pass.rst`); the SRAMs have
+Figures come from commit `2821877`, built with `make` at its default of 8
+threads, where the top's ECO takes out the hold buffers that its extracted
+layout shows to be surplus (`runs/hold_recovery.rst`). Sign-off figures are
+from the whole `signoff run` of each level on those layouts at commit
+`9acce38` (records in `runs/signoff_pass.rst`); the SRAMs have
 typical-only views, so their timing is an estimate, as is the power of the
 partitions and SRAMs at the top.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS and FF, all modes | WNS +20.2 ps chunker, +22.3 ps hash_lane, +43.0 ps func and mbist top; scan mode +1,552 ps chunker, +1,130 ps hash_lane, +976 ps top | sign-off `slack` |
+| core clock, setup | 943 ps at SS and FF, all modes | WNS +20.2 ps chunker, +22.3 ps hash_lane, +47.4 ps func and mbist top; scan mode +1,552 ps chunker, +1,130 ps hash_lane, +1,274 ps top | sign-off `slack` |
 | hold | SS and FF, all modes | +9.7 ps chunker, +9.3 ps hash_lane, +9.1 ps top | sign-off `slack` |
-| hold and setup across levels | flat, SS and FF, all modes | hold +35.4 ps at SS, +9.2 ps at FF; setup +20.0 ps func and mbist, +540.6 ps scan | `make check-flat-timing` |
+| hold and setup across levels | flat, SS and FF, all modes | hold +35.4 ps at SS, +9.3 ps at FF; setup +20.0 ps func and mbist, +540.8 ps scan | `make check-flat-timing` |
 | throughput, 16 contexts | 95% of min(8, 0.95 x engines) | 7.745 bytes per cycle, 102% of 7.6 | testbench run `workload` |
 | SHA engines | 8 to 16 in total | 8 (2 per lane) | testbench run `workload` |
 | one context alone | about 0.93 bytes per cycle | 0.932 | testbench run `single` |
-| size | about 118,000 cells, 22 SRAMs | 12,554 + 4 x 43,254 + 54,474 = 240,044 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's hold buffers come on top (`runs/top_buffers.rst`, `runs/wire_estimates.rst`); every level is within sign-off's size limit | sign-off `placement`, `size` |
+| size | about 118,000 cells, 22 SRAMs | **missed**: 12,554 + 4 x 43,254 + 46,425 = 231,995 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's long buses take about 18,000 slew, load and setup buffers, as counted on an earlier layout (`runs/top_buffers.rst`); every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
 | outline | twice as wide as tall | 505.3 x 251.6 um (2.01) | `make check-measures` |
 | utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; 56.6% chunker, 58.7% hash_lane placed and routed | `make check-floorplan`, sign-off `placement` |
 | channels | at most 12 um | 11.93 um | `make check-floorplan` |
-| SLVT share | at most 25% per level | 4.7% chunker, 9.4% hash_lane, 5.9% top | `make check-measures` |
+| SLVT share | at most 25% per level | 4.7% chunker, 9.4% hash_lane, 6.8% top | `make check-measures` |
 | routing layers | M1 to M6 in partitions, M7 at the top | as set; routing check clean | sign-off `routing` |
 | static IR drop | 1% per partition, 2% at the top | 0.58% chunker, 0.53% hash_lane, 1.93% VDD and 1.70% VSS top | sign-off `ir` |
 | clock slew | ASAP7 limit | 32 ps chunker, 35 ps hash_lane, 35 ps top | sign-off `clocks` |
@@ -61,23 +64,24 @@ partitions and SRAMs at the top.
 ## Sign-off
 
 The project's sign-off is the machine's `signoff` command, configured in
-`signoff/`. Every level has had a whole run on the layouts of the commit above
-(the top's `levels` check found the partitions' runs on the same GDS and RTL).
-Those runs were made in a second checkout without the locked limits beside
-it, so their `lock` check was not applicable; `signoff run --only lock` in
-the main checkout passed on each level:
+`signoff/`. Every level has had a whole run on the layouts of the commit above,
+in the main checkout with the locked limits beside it (the top's `levels`
+check found the partitions' runs on the same GDS and RTL):
 
 | level | verdict | open items |
 |---|---|---|
-| `chunker` | SIGNOFF PASS, 26 checks, and `lock` | none |
-| `hash_lane` | SIGNOFF PASS, 26 checks, and `lock` | none |
-| `dedup_top` | SIGNOFF PASS, 28 checks, and `lock` | none |
+| `chunker` | SIGNOFF PASS, 27 checks | none of the command's |
+| `hash_lane` | SIGNOFF PASS, 27 checks | none of the command's |
+| `dedup_top` | SIGNOFF PASS, 29 checks | none of the command's |
+
+`signoff/pending` holds one row of the project's own, `placed-cells`, for
+the size target above. The command leaves such rows out of its verdict.
 
 The last release run, `make signoff SIGNOFF_ARGS=--release` on a clean
 clone of commit `ebb4520`, passed the release bars at every level and the
 own checks, in 79 minutes at 8 threads, but on the layouts from before the
-change of wire estimates (commit `53532fe`). No release run has been made
-on the present layouts (`runs/signoff_pass.rst`).
+change of wire estimates (commit `53532fe`). A release run on the present
+layouts is under way and not yet reported here.
 
 Checks that the command does not make are the project's own, in
 `scripts/checks` (`make checks`, and `make check-faults`, which breaks a copy
@@ -93,10 +97,18 @@ alone, which the reset synchronizer's kit flops cured.
 `runs/signoff_pass.rst` gives the sign-off runs and `runs/top_grid.rst` what
 took the top to its first pass.
 
-The RTL is frozen at commit `541b729`; the specification gives the outline
-that each level's cell area sets at 52% utilization. One change has come
-since, with its reason from a failing check: the reset synchronizer's
-stages became kit flops (`5fa2625`).
+The RTL is frozen at commit `541b729`. At 52% utilization its synthesized
+cell and SRAM areas give these outlines (the specification, section
+*Outline at RTL freeze*, derives them):
+
+| level | cells (um2) | SRAMs (um2) | die, width x height (um) |
+|---|---|---|---|
+| `chunker` | 1,321.0 | 175.6 | 55.728 x 55.890 |
+| `hash_lane` | 5,009.1 | 5,617.9 | 175.770 x 119.880 |
+| `dedup_top` | 3,386.4 | 6,224.4 | 505.328 x 251.640, set by the partitions |
+
+One change has come since, with its reason from a failing check: the reset
+synchronizer's stages became kit flops (`5fa2625`).
 
 ## Building and testing
 
