@@ -107,3 +107,42 @@ cells. Synthesizing the three commits ``a0299f3``, ``019066b`` and
 ``019066b`` changed nothing. The difference is 359 more ``INVx1``, 95 more
 ``AO21x1``, 75 more ``AND2x2`` and 60 more ``OR2x2``, 15.6 um2 of area, in
 the logic that the synchronous reset reaches.
+
+On the layout of ``2821877``
+----------------------------
+
+After the hold buffer recovery (run record *Hold buffer recovery at the
+top*), the final netlist of ``2821877`` holds 46,425 placed cells, counted
+by instance name as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - buffers
+   * - slew and load repair
+     - 11,595
+   * - setup rebuffering
+     - 5,542
+   * - hold repair
+     - 2,021
+   * - wire length repair
+     - 1,307
+   * - ``scan_en`` tree
+     - 682
+   * - port buffers
+     - 623
+
+The slew and load buffers are mostly ``BUFx2`` and ``BUFx3`` in chains
+behind weak drivers (``INVx1``, ``AO21x1`` and ``AO32x1`` in the context
+store, and the output pins of the partitions and SRAMs). Of them, 4,531
+hang behind the context store's own logic and about 3,200 behind outputs of
+the partitions and SRAMs.
+The nets that feed them carry 589,000 um of the top's 846,000 um of routed
+wire, spread over the layers as 15% M2, 17% M3, 21% M4, 17% M5, 18% M6 and
+11% M7. Weighted by that length, their routed resistance is about 25% below
+the single value per micron that repair uses at placement, so the repair
+places its buffers somewhat closer than routing needs. We estimate the
+saving from a layer-weighted value at no more than about 1,500 buffers,
+because the spacing of buffers goes with the square root of the
+resistance. We did not try it.

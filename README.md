@@ -46,7 +46,7 @@ partitions and SRAMs at the top.
 | throughput, 16 contexts | 95% of min(8, 0.95 x engines) | 7.745 bytes per cycle, 102% of 7.6 | testbench run `workload` |
 | SHA engines | 8 to 16 in total | 8 (2 per lane) | testbench run `workload` |
 | one context alone | about 0.93 bytes per cycle | 0.932 | testbench run `single` |
-| size | about 118,000 cells, 22 SRAMs | **missed**: 12,554 + 4 x 43,254 + 46,425 = 231,995 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's long buses take about 18,000 slew, load and setup buffers, as counted on an earlier layout (`runs/top_buffers.rst`); every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
+| size | about 118,000 cells, 22 SRAMs | **missed**: 12,554 + 4 x 43,254 + 46,425 = 231,995 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's long buses take 18,444 slew, load, length and setup buffers (`runs/top_buffers.rst`); every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
 | outline | twice as wide as tall | 505.3 x 251.6 um (2.01) | `make check-measures` |
 | utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; 56.6% chunker, 58.7% hash_lane placed and routed | `make check-floorplan`, sign-off `placement` |
 | channels | at most 12 um | 11.93 um | `make check-floorplan` |
