@@ -66,6 +66,26 @@ recovery step did not touch. The top's run, as printed, in part::
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF PASS dedup_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`` on a clean clone of
+``72bc857`` rebuilt every level to the same cell counts and passed: SIGNOFF
+PASS for ``chunker`` (27 checks), ``hash_lane`` (27) and ``dedup_top`` (29),
+``lock`` not applicable in a clone without the locked limits beside it, and
+every own check, in 85 minutes. A first release run on a clone of
+``1f79d8c`` passed the partitions and failed the top's ``record`` check
+alone::
+
+   FAIL  record       24 of 25 items passed, 0 s
+           fail cell_area_um2: 5844.3, recorded as 6476 (within 130)
+
+That commit did not yet hold the top's new figures in ``runs/signoff.csv``,
+which ``72bc857`` added.
+
+Own checks
+----------
+
 The own checks on these layouts passed (``make check-scan check-reset
 check-mbist check-assertions check-measures MBIST_STAGE=final`` and ``make
 check-flat-timing``):

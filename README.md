@@ -21,7 +21,8 @@ top's logic and `u_chunker` in its middle, and the east strip with the
 descriptor output stage. `make picture-dedup_top` draws it.
 
 **Every level passes its whole sign-off run (SIGNOFF PASS): `chunker`,
-`hash_lane` and `dedup_top`.** The project's own checks pass too, flat
+`hash_lane` and `dedup_top`, under the release bars too
+(`signoff run --release`).** The project's own checks pass too, flat
 timing across the levels included. One target is missed: the design is
 placed as 231,995 cells against the specification's 118,000 or so. The
 locked cell counts that sign-off's size check reads are twice the
@@ -77,11 +78,13 @@ check found the partitions' runs on the same GDS and RTL):
 `signoff/pending` holds one row of the project's own, `placed-cells`, for
 the size target above. The command leaves such rows out of its verdict.
 
-The last release run, `make signoff SIGNOFF_ARGS=--release` on a clean
-clone of commit `ebb4520`, passed the release bars at every level and the
-own checks, in 79 minutes at 8 threads, but on the layouts from before the
-change of wire estimates (commit `53532fe`). A release run on the present
-layouts is under way and not yet reported here.
+The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone
+of commit `72bc857`, rebuilt every level from the committed files to GDS
+identical to that of the runs above, passed the release bars at every level and the own checks,
+in 85 minutes at 8 threads. Its `lock` check was not applicable, since the
+clone had no locked limits beside it. A release run before it, on a clone
+of `1f79d8c`, failed only the top's `record` check, because that commit did
+not yet hold the top's new figures in `runs/signoff.csv`.
 
 Checks that the command does not make are the project's own, in
 `scripts/checks` (`make checks`, and `make check-faults`, which breaks a copy
@@ -122,8 +125,8 @@ quiet cycles and reset release) on the RTL and on broken copies, takes
 `hash_lane` through placement, proves that netlist equal to the RTL, runs
 the early sign-off of every level and the floorplan and scan check. The
 top's bench and mutants run beside the other steps. On a clean clone of
-`31e23e2` with an empty home folder, `.ci/run` passed all 11 steps in 936 s
-at 4 threads.
+`72bc857` with an empty home folder, `.ci/run` passed all 11 steps in
+1,173 s at 4 threads, beside a release run at 8.
 
 `make` builds every level to GDS (`make final-LEVEL`, with the stages
 `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`).
