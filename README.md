@@ -78,13 +78,14 @@ check found the partitions' runs on the same GDS and RTL):
 `signoff/pending` holds one row of the project's own, `placed-cells`, for
 the size target above. The command leaves such rows out of its verdict.
 
-The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone
-of commit `72bc857`, rebuilt every level from the committed files to GDS
-identical to that of the runs above, passed the release bars at every level and the own checks,
-in 85 minutes at 8 threads. Its `lock` check was not applicable, since the
-clone had no locked limits beside it. A release run before it, on a clone
-of `1f79d8c`, failed only the top's `record` check, because that commit did
-not yet hold the top's new figures in `runs/signoff.csv`.
+The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+commit `72bc857`, rebuilt every level from the committed files to GDS
+identical to that of the runs above, passed the release bars at every level
+and the own checks, in 85 minutes at 8 threads. Its `lock` check was not
+applicable, since the clone had no locked limits beside it. A release run
+before it, on a clone of `1f79d8c`, failed only the top's `record` check,
+because that commit did not yet hold the top's new figures in
+`runs/signoff.csv`.
 
 Checks that the command does not make are the project's own, in
 `scripts/checks` (`make checks`, and `make check-faults`, which breaks a copy
