@@ -50,7 +50,8 @@ The status column says how far the covering test or run has got:
      - Testbench ``reset_core`` (the same context after the reset) and
        ``mbist`` (the context that ran before BIST). Four-state reset check.
        Murphi ``chunker_state``.
-     - model passed, testbench passed on the RTL, reset check not written
+     - model passed, testbench passed on the RTL, reset check passed on the
+       RTL and the final netlists
    * - DR-3
      - serious
      - A close page can hold five chunk ends (content ends at 600, 1,624,
@@ -100,7 +101,10 @@ The status column says how far the covering test or run has got:
        channel as four 80-bit beats. The die grows to about 460 x 230 um.
      - Floorplan check in CI (pin sides and spacing). Global route of the top
        without overflow in the east channel.
-     - floorplan check passed on the placed top, global route not run
+     - floorplan check passed on the placed top, global route of the top
+       without overflow, and sign-off's routing check passed on the routed
+       top (run records Sign-off pass of every level and Hold buffer
+       recovery at the top)
    * - DR-7
      - minor
      - The die figures did not close: 2 x 104 + 12 is 220, not 225, and a
@@ -171,8 +175,9 @@ The status column says how far the covering test or run has got:
        with extracted parasitics and 5% OCV. Hold repair at both corners.
      - Flat timing script (``make check-flat-timing``), every mode at SS
        and FF with each level's extracted parasitics.
-     - run on the final layouts in every mode: setup +11.9 ps and hold
-       +34.9 ps at SS, hold +11.3 ps at FF. It missed twice before. Hold at
+     - run on the final layouts in every mode: setup +20.0 ps and hold
+       +35.4 ps at SS, hold +9.3 ps at FF (run record Sign-off pass of
+       every level). It missed twice before. Hold at
        FF missed by 2.3 ps on ingest inputs, whose budget counts there from
        a lane register, so the ECO now repairs those inputs 13 ps beyond
        their budget. Setup missed by 37.2 ps from the core reset
