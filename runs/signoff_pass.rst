@@ -28,7 +28,7 @@ of its verdict.
    * - setup, scan, SS (ps)
      - +1,552
      - +1,130
-     - +1,274
+     - +977 (+1,274 to a register)
    * - hold, worst corner (ps)
      - +9.7 (FF)
      - +9.3 (FF)
@@ -65,6 +65,30 @@ recovery step did not touch. The top's run, as printed, in part::
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF PASS dedup_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Repeat on a rebuilt build folder
+--------------------------------
+
+At commit ``e48d116`` the build folder was empty, so ``make signoff
+NUM_THREADS=8`` rebuilt every level from the committed files (five minutes to
+the pictures) and ran the whole sign-off of each with ``signoff`` 1.6d in the
+main checkout. The layouts came out with the same cell counts, and every
+figure in the table above came out the same, so the runs confirm that the
+layouts are rebuilt exactly. The verdicts were SIGNOFF PASS with 28, 28 and
+30 checks, one more than above at each level, because a run without
+``--record`` also makes the ``record`` check, which compares every figure with
+``runs/signoff.csv`` and passed. The own checks passed as listed below, flat
+timing with the same figures.
+
+The run showed that the top's scan-mode setup figure had been quoted from the
+worst register end (+1,274 ps, ``scan_en`` to a context store register). The
+command's figure is the worst of all setup ends, which in scan mode is the
+output ``desc_valid`` from ``rst_n`` through the reset gate, at +977 ps::
+
+   output_setup/scan/SS 0.97658 ns (at least 0), rst_n to desc_valid
+   setup/scan/SS 1.2739 ns (at least 0), scan_en to u_context_store.ld_data[771]$_DFFE_PP_/SE
+
+The table above and the README now give +977 ps.
 
 Release run
 -----------

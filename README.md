@@ -35,13 +35,14 @@ Figures come from commit `2821877`, built with `make` at its default of 8
 threads, where the top's ECO takes out the hold buffers that its extracted
 layout shows to be surplus (`runs/hold_recovery.rst`). Sign-off figures are
 from the whole `signoff run` of each level on those layouts at commit
-`9acce38` (records in `runs/signoff_pass.rst`); the SRAMs have
+`9acce38` (records in `runs/signoff_pass.rst`), repeated with the same
+figures at `e48d116` on a build folder rebuilt from scratch. The SRAMs have
 typical-only views, so their timing is an estimate, as is the power of the
 partitions and SRAMs at the top.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS and FF, all modes | WNS +20.2 ps chunker, +22.3 ps hash_lane, +47.4 ps func and mbist top; scan mode +1,552 ps chunker, +1,130 ps hash_lane, +1,274 ps top | sign-off `slack` |
+| core clock, setup | 943 ps at SS and FF, all modes | WNS +20.2 ps chunker, +22.3 ps hash_lane, +47.4 ps func and mbist top; scan mode +1,552 ps chunker, +1,130 ps hash_lane, +977 ps top (`rst_n` to `desc_valid`) | sign-off `slack` |
 | hold | SS and FF, all modes | +9.7 ps chunker, +9.3 ps hash_lane, +9.1 ps top | sign-off `slack` |
 | hold and setup across levels | flat, SS and FF, all modes | hold +35.4 ps at SS, +9.3 ps at FF; setup +20.0 ps func and mbist, +540.8 ps scan | `make check-flat-timing` |
 | throughput, 16 contexts | 95% of min(8, 0.95 x engines) | 7.745 bytes per cycle, 102% of 7.6 | testbench run `workload` |
