@@ -94,8 +94,10 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`` on a clean clone of
-``72bc857`` rebuilt every level to the same cell counts and passed: SIGNOFF
-PASS for ``chunker`` (27 checks), ``hash_lane`` (27) and ``dedup_top`` (29),
+``824c94e`` rebuilt every level to GDS identical to that of the main
+checkout and passed the same way in 88 minutes. On a clean clone of
+``72bc857`` it had rebuilt every level to the same cell counts and passed:
+SIGNOFF PASS for ``chunker`` (27 checks), ``hash_lane`` (27) and ``dedup_top`` (29),
 ``lock`` not applicable in a clone without the locked limits beside it, and
 every own check, in 85 minutes. A first release run on a clone of
 ``1f79d8c`` passed the partitions and failed the top's ``record`` check

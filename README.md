@@ -80,13 +80,13 @@ check found the partitions' runs on the same GDS and RTL):
 the size target above. The command leaves such rows out of its verdict.
 
 The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
-commit `72bc857`, rebuilt every level from the committed files to GDS
+commit `824c94e`, rebuilt every level from the committed files to GDS
 identical to that of the runs above, passed the release bars at every level
-and the own checks, in 85 minutes at 8 threads. Its `lock` check was not
-applicable, since the clone had no locked limits beside it. A release run
-before it, on a clone of `1f79d8c`, failed only the top's `record` check,
-because that commit did not yet hold the top's new figures in
-`runs/signoff.csv`.
+and the own checks, in 88 minutes at 8 threads, as one on `72bc857` had
+done. Its `lock` check was not applicable, since the clone had no locked
+limits beside it. An earlier release run, on a clone of `1f79d8c`, failed
+only the top's `record` check, because that commit did not yet hold the
+top's new figures in `runs/signoff.csv`.
 
 Checks that the command does not make are the project's own, in
 `scripts/checks` (`make checks`, and `make check-faults`, which breaks a copy
