@@ -97,14 +97,14 @@ power-sources: pdn-dedup_top
 	$(PYTHON) scripts/power_sources.py $(BUILD)/dedup_top/pdn/bumps.tsv signoff/dedup_top.toml
 
 # HAND-OFF VIEWS
-# Each level's GDS, netlist, parasitics and constraints by mode, and each
-# partition's abstract with its timing views.
+# Each level's GDS, netlist, parasitics, scan chain list and constraints by
+# mode, and each partition's abstract with its timing views.
 handoff: $(LEVELS:%=final-%) $(LEVELS:%=abstract-%)
 	rm -rf $(BUILD)/handoff
 	for level in $(LEVELS); do \
 	  mkdir -p $(BUILD)/handoff/$$level/sdc/$$level && \
 	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
-	    $(BUILD)/$$level/final/$$level.def $(BUILD)/handoff/$$level/ && \
+	    $(BUILD)/$$level/final/$$level.def $(BUILD)/$$level/place/$$level.chains $(BUILD)/handoff/$$level/ && \
 	  cp constraints/*.tcl $(BUILD)/handoff/$$level/sdc/ && \
 	  cp constraints/$$level/*.sdc $(BUILD)/handoff/$$level/sdc/$$level/ || exit 1; \
 	done

@@ -184,6 +184,8 @@ Hand-off views
    * - SDC
      - one file per mode, ``func``, ``mbist`` and ``scan``, with the shared
        files that they source
+   * - scan chains
+     - the chain list of the level's build, as in ``scan/LEVEL.chains``
 
 SRAM timing in every view rests on the kit's typical-only SRAM models with a
 10% derate, so SRAM paths are estimates.

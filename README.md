@@ -136,7 +136,7 @@ top's bench and mutants run beside the other steps. On a clean clone of
 partitions first, and then the own checks on the final netlists
 (`SIGNOFF_ARGS=--release` applies the release bars). `make abstract-LEVEL`
 writes a level's LEF and timing views, `make handoff` collects GDS,
-netlist, SPEF, DEF, constraints and views of every level in
+netlist, SPEF, DEF, constraints, scan chain list and views of every level in
 `build/handoff`, `make scan-lists` copies the chain lists into `scan/`, and
 `make checks` runs the own checks. `make model` runs the two Murphi models
 (outside CI) and `make model-check` the Python reference model.
