@@ -1,7 +1,7 @@
 source flow/levels/partition.tcl
 
 # FLOORPLAN
-set die_height 120.0      ;# gives the top its 2:1 outline with a 120 um spine
+set die_height 117.99     ;# gives the top its 2:1 outline with a 120 um spine
 
 # MACROS
 # Two back-to-back pairs of staging buffers, so that every pin edge faces open

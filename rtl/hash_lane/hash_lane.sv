@@ -283,16 +283,17 @@ module hash_lane
   lane_desc_queue #(
     .ENGINES (ENGINES)
   ) u_desc_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .push_valid (desc_push),
-    .push_data  (desc_entry),
-    .push_ready (desc_taken),
-    .pending    (desc_pending),
-    .desc_grant (desc_grant_q),
-    .desc_req   (desc_req),
-    .desc_valid (desc_valid),
-    .desc_data  (desc_data)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (scan_en),
+    .push_valid  (desc_push),
+    .push_data   (desc_entry),
+    .push_ready  (desc_taken),
+    .pending     (desc_pending),
+    .desc_grant  (desc_grant_q),
+    .desc_req    (desc_req),
+    .desc_valid  (desc_valid),
+    .desc_data   (desc_data)
   );
 
   // CONTEXT STORE

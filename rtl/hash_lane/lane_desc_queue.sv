@@ -5,6 +5,7 @@ module lane_desc_queue #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      test_enable,
   input  logic [ENGINES-1:0]        push_valid,
   input  logic [ENGINES-1:0][317:0] push_data,
   output logic [ENGINES-1:0]        push_ready,
@@ -97,10 +98,20 @@ module lane_desc_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_slot] <= {2'b00, push_word};
-      owner[write_slot] <= push_engine;
+  // Each slot has its own clock gate in place of a hold mux on every bit.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_slot == SLOT_BITS'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry[i] <= {2'b00, push_word};
+      owner[i] <= push_engine;
     end
   end
 

@@ -123,7 +123,7 @@ module sha_core (
   endfunction
 
   // REGISTERS
-  word_t      state [8];      // a to h
+  word_t      state [7];      // a to g, since h is summed ahead
   word_t      hash [8];       // H0 to H7
   word_t      schedule [16];  // W[t] to W[t+15]
   word_t      round_sum;      // h + K[t] + W[t]
@@ -142,10 +142,26 @@ module sha_core (
   end
 
   // CHAINING VALUE
+  // One word pair is added a cycle: H3 and H7 in round 61, H2 and H6 in round
+  // 62, H1 and H5 in round 63, each as its working variable is final, and H0
+  // and H4 while finishing. Two adders thus serve all eight words.
+  logic [1:0] chain_index;
+  word_t      chain_a;
+  word_t      chain_e;
+  logic       chain_step;
+  assign chain_index = finishing ? 2'd0 : 2'd0 - round[1:0];
+  assign chain_a = hash[chain_index] + state[0];
+  assign chain_e = hash[4 + chain_index] + state[4];
+  assign chain_step = running && round[5:2] == 4'hf && round[1:0] != 2'd0;
+
   word_t sum [8];
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      sum[i] = hash[i] + state[i];
+      sum[i] = hash[i];
+    end
+    sum[0] = chain_a;
+    sum[4] = chain_e;
+    for (int i = 0; i < 8; i++) begin
       digest[255-32*i -: 32] = sum[i];
       midstate[255-32*i -: 32] = hash[i];
     end
@@ -161,9 +177,9 @@ module sha_core (
 
   // The next block starts from the initial value after a chunk's last block,
   // from the new sum after any other block, and from the loaded midstate when idle.
-  word_t base [8];
+  word_t base [7];
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 7; i++) begin
       if (finishing && last) begin
         base[i] = INITIAL_HASH[255-32*i -: 32];
       end else if (finishing) begin
@@ -175,17 +191,13 @@ module sha_core (
   end
 
   // FIRST ROUND SUM
-  // Formed from the operands of base[7] so that the new H7 is not summed twice.
-  word_t      first_h;
-  word_t      first_add;
-  logic [63:0] first_stage1;
-  logic [63:0] first_stage2;
-  word_t      first_sum;
+  // H7 is final by then, so it is taken from the register.
+  word_t       first_h;
+  logic [63:0] first_stage;
+  word_t       first_sum;
   assign first_h = finishing && last ? INITIAL_HASH[31:0] : hash[7];
-  assign first_add = finishing && !last ? state[7] : '0;
-  assign first_stage1 = csa(first_h, first_add, round_constant(6'd0));
-  assign first_stage2 = csa(first_stage1[31:0], first_stage1[63:32], block_word[0]);
-  assign first_sum = first_stage2[31:0] + first_stage2[63:32];
+  assign first_stage = csa(first_h, round_constant(6'd0), block_word[0]);
+  assign first_sum = first_stage[31:0] + first_stage[63:32];
 
   // ROUND
   word_t       sigma_a;
@@ -250,7 +262,6 @@ module sha_core (
       state[4] <= next_e;
       state[5] <= state[4];
       state[6] <= state[5];
-      state[7] <= state[6];
     end
   end
 
@@ -281,7 +292,11 @@ module sha_core (
         hash[i] <= midstate_value[255-32*i -: 32];
       end
     end else if (finish_ok) begin
-      hash <= sum;
+      hash[0] <= chain_a;
+      hash[4] <= chain_e;
+    end else if (chain_step) begin
+      hash[chain_index] <= chain_a;
+      hash[4 + chain_index] <= chain_e;
     end
   end
 

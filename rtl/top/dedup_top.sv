@@ -251,15 +251,16 @@ module dedup_top
 
   // EAST OUTPUT STAGE
   top_desc_out u_desc_out (
-    .clk        (clk),
-    .rst        (core_rst),
-    .port_rst_n (core_rst_n),
-    .beat_valid (east_valid),
-    .beat_data  (east_data),
-    .sent       (desc_sent),
-    .desc_valid (desc_valid),
-    .desc_ready (desc_ready),
-    .desc_data  (desc_data)
+    .clk         (clk),
+    .rst         (core_rst),
+    .test_enable (scan_en),
+    .port_rst_n  (core_rst_n),
+    .beat_valid  (east_valid),
+    .beat_data   (east_data),
+    .sent        (desc_sent),
+    .desc_valid  (desc_valid),
+    .desc_ready  (desc_ready),
+    .desc_data   (desc_data)
   );
 
   // REGISTER PORT

@@ -318,6 +318,7 @@ module top_context_store
 
   // Each lane has its own copy of the load bus at its pins, because the
   // lanes sit at the four corners and one register could not be near them all.
+  // The copies load every cycle, because a lane takes ld_data only with ld_valid.
   always_ff @(posedge clk) begin
     if (rst) begin
       ld_valid <= '0;
@@ -328,9 +329,7 @@ module top_context_store
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_load
     always_ff @(posedge clk) begin
-      if (load_valid[lane]) begin
-        ld_data[lane] <= load_data;
-      end
+      ld_data[lane] <= load_data;
     end
   end
 

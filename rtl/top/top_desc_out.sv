@@ -4,6 +4,7 @@ module top_desc_out
 (
   input  logic                                       clk,
   input  logic                                       rst,
+  input  logic                                       test_enable,
   input  logic                                       port_rst_n,   // falls with the pin, rises two edges after it
   input  logic                                       beat_valid,
   input  logic [DESC_BEAT_BITS-1:0]                  beat_data,
@@ -22,9 +23,18 @@ module top_desc_out
   logic                                 load_out;
 
   // ASSEMBLY
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      collect[beat_index] <= beat_data;
+  for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat
+    logic beat_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid && beat_index == 2'(beat)),
+      .test_enable (test_enable),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      collect[beat] <= beat_data;
     end
   end
 
@@ -60,10 +70,17 @@ module top_desc_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_out) begin
-      desc_data <= collect;
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load_out),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    desc_data <= collect;
   end
 
   assign desc_valid = out_valid && port_rst_n;

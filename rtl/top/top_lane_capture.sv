@@ -28,12 +28,10 @@ module top_lane_capture
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_pin
-    always_ff @(posedge clk) begin
-      if (lane_valid[lane]) begin
-        pin_data[lane] <= lane_data[lane];
-      end
-    end
+  // The data registers load every cycle, because the merge below reads a
+  // lane's only in the cycle after its valid.
+  always_ff @(posedge clk) begin
+    pin_data <= lane_data;
   end
 
   // MERGE
