@@ -43,12 +43,13 @@ foreach strap $power_straps {
 # VSS bumps alternate along each row and each column, so every column carries
 # straps of both nets, and no point of a partition lies more than half a bump
 # pitch across from a strap of either net. The deck allows M9 2 um wide at
-# most, so each column has several straps side by side.
+# most, so each column has several straps side by side. The array holds every
+# bump whose pad lies on the die.
 if {[info exists bump_pitch]} {
   set die_width [microns [[$block getDieArea] dx]]
   set die_height [microns [[$block getDieArea] dy]]
-  set columns [expr {int($die_width / $bump_pitch)}]
-  set rows [expr {int($die_height / $bump_pitch)}]
+  set columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+  set rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
   set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
   set first_row [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
   # One stripe command lays all the straps of a column. Straps from separate

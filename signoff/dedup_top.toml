@@ -96,82 +96,82 @@ reason = "only bit 0 of CONTROL and bits 3 and 4 of STATUS can be written; every
 # M9 strap of its net in its column; VDD and VSS bumps form a checkerboard.
 [power]
 sources.VDD = [
-  ["M9", 479.264, 69.820], ["M9", 479.264, 75.820], ["M9", 479.264, 81.820], ["M9", 479.264, 169.820],
-  ["M9", 479.264, 175.820], ["M9", 479.264, 181.820], ["M9", 476.064, 69.820], ["M9", 476.064, 75.820],
-  ["M9", 476.064, 81.820], ["M9", 476.064, 169.820], ["M9", 476.064, 175.820], ["M9", 476.064, 181.820],
-  ["M9", 429.264, 19.820], ["M9", 429.264, 25.820], ["M9", 429.264, 31.820], ["M9", 429.264, 119.820],
-  ["M9", 429.264, 125.820], ["M9", 429.264, 131.820], ["M9", 429.264, 219.820], ["M9", 429.264, 225.820],
-  ["M9", 429.264, 231.820], ["M9", 426.064, 19.820], ["M9", 426.064, 25.820], ["M9", 426.064, 31.820],
-  ["M9", 426.064, 119.820], ["M9", 426.064, 125.820], ["M9", 426.064, 131.820], ["M9", 426.064, 219.820],
-  ["M9", 426.064, 225.820], ["M9", 426.064, 231.820], ["M9", 379.264, 69.820], ["M9", 379.264, 75.820],
-  ["M9", 379.264, 81.820], ["M9", 379.264, 169.820], ["M9", 379.264, 175.820], ["M9", 379.264, 181.820],
-  ["M9", 376.064, 69.820], ["M9", 376.064, 75.820], ["M9", 376.064, 81.820], ["M9", 376.064, 169.820],
-  ["M9", 376.064, 175.820], ["M9", 376.064, 181.820], ["M9", 329.264, 19.820], ["M9", 329.264, 25.820],
-  ["M9", 329.264, 31.820], ["M9", 329.264, 119.820], ["M9", 329.264, 125.820], ["M9", 329.264, 131.820],
-  ["M9", 329.264, 219.820], ["M9", 329.264, 225.820], ["M9", 329.264, 231.820], ["M9", 326.064, 19.820],
-  ["M9", 326.064, 25.820], ["M9", 326.064, 31.820], ["M9", 326.064, 119.820], ["M9", 326.064, 125.820],
-  ["M9", 326.064, 131.820], ["M9", 326.064, 219.820], ["M9", 326.064, 225.820], ["M9", 326.064, 231.820],
-  ["M9", 279.264, 69.820], ["M9", 279.264, 75.820], ["M9", 279.264, 81.820], ["M9", 279.264, 169.820],
-  ["M9", 279.264, 175.820], ["M9", 279.264, 181.820], ["M9", 276.064, 69.820], ["M9", 276.064, 75.820],
-  ["M9", 276.064, 81.820], ["M9", 276.064, 169.820], ["M9", 276.064, 175.820], ["M9", 276.064, 181.820],
-  ["M9", 229.264, 19.820], ["M9", 229.264, 25.820], ["M9", 229.264, 31.820], ["M9", 229.264, 119.820],
-  ["M9", 229.264, 125.820], ["M9", 229.264, 131.820], ["M9", 229.264, 219.820], ["M9", 229.264, 225.820],
-  ["M9", 229.264, 231.820], ["M9", 226.064, 19.820], ["M9", 226.064, 25.820], ["M9", 226.064, 31.820],
-  ["M9", 226.064, 119.820], ["M9", 226.064, 125.820], ["M9", 226.064, 131.820], ["M9", 226.064, 219.820],
-  ["M9", 226.064, 225.820], ["M9", 226.064, 231.820], ["M9", 179.264, 69.820], ["M9", 179.264, 75.820],
-  ["M9", 179.264, 81.820], ["M9", 179.264, 169.820], ["M9", 179.264, 175.820], ["M9", 179.264, 181.820],
-  ["M9", 176.064, 69.820], ["M9", 176.064, 75.820], ["M9", 176.064, 81.820], ["M9", 176.064, 169.820],
-  ["M9", 176.064, 175.820], ["M9", 176.064, 181.820], ["M9", 129.264, 19.820], ["M9", 129.264, 25.820],
-  ["M9", 129.264, 31.820], ["M9", 129.264, 119.820], ["M9", 129.264, 125.820], ["M9", 129.264, 131.820],
-  ["M9", 129.264, 219.820], ["M9", 129.264, 225.820], ["M9", 129.264, 231.820], ["M9", 126.064, 19.820],
-  ["M9", 126.064, 25.820], ["M9", 126.064, 31.820], ["M9", 126.064, 119.820], ["M9", 126.064, 125.820],
-  ["M9", 126.064, 131.820], ["M9", 126.064, 219.820], ["M9", 126.064, 225.820], ["M9", 126.064, 231.820],
-  ["M9", 79.264, 69.820], ["M9", 79.264, 75.820], ["M9", 79.264, 81.820], ["M9", 79.264, 169.820],
-  ["M9", 79.264, 175.820], ["M9", 79.264, 181.820], ["M9", 76.064, 69.820], ["M9", 76.064, 75.820],
-  ["M9", 76.064, 81.820], ["M9", 76.064, 169.820], ["M9", 76.064, 175.820], ["M9", 76.064, 181.820],
-  ["M9", 29.264, 19.820], ["M9", 29.264, 25.820], ["M9", 29.264, 31.820], ["M9", 29.264, 119.820],
-  ["M9", 29.264, 125.820], ["M9", 29.264, 131.820], ["M9", 29.264, 219.820], ["M9", 29.264, 225.820],
-  ["M9", 29.264, 231.820], ["M9", 26.064, 19.820], ["M9", 26.064, 25.820], ["M9", 26.064, 31.820],
-  ["M9", 26.064, 119.820], ["M9", 26.064, 125.820], ["M9", 26.064, 131.820], ["M9", 26.064, 219.820],
-  ["M9", 26.064, 225.820], ["M9", 26.064, 231.820],
+  ["M9", 474.512, 67.930], ["M9", 474.512, 73.930], ["M9", 474.512, 79.930], ["M9", 474.512, 167.930],
+  ["M9", 474.512, 173.930], ["M9", 474.512, 179.930], ["M9", 471.312, 67.930], ["M9", 471.312, 73.930],
+  ["M9", 471.312, 79.930], ["M9", 471.312, 167.930], ["M9", 471.312, 173.930], ["M9", 471.312, 179.930],
+  ["M9", 424.512, 17.930], ["M9", 424.512, 23.930], ["M9", 424.512, 29.930], ["M9", 424.512, 117.930],
+  ["M9", 424.512, 123.930], ["M9", 424.512, 129.930], ["M9", 424.512, 217.930], ["M9", 424.512, 223.930],
+  ["M9", 424.512, 229.930], ["M9", 421.312, 17.930], ["M9", 421.312, 23.930], ["M9", 421.312, 29.930],
+  ["M9", 421.312, 117.930], ["M9", 421.312, 123.930], ["M9", 421.312, 129.930], ["M9", 421.312, 217.930],
+  ["M9", 421.312, 223.930], ["M9", 421.312, 229.930], ["M9", 374.512, 67.930], ["M9", 374.512, 73.930],
+  ["M9", 374.512, 79.930], ["M9", 374.512, 167.930], ["M9", 374.512, 173.930], ["M9", 374.512, 179.930],
+  ["M9", 371.312, 67.930], ["M9", 371.312, 73.930], ["M9", 371.312, 79.930], ["M9", 371.312, 167.930],
+  ["M9", 371.312, 173.930], ["M9", 371.312, 179.930], ["M9", 324.512, 17.930], ["M9", 324.512, 23.930],
+  ["M9", 324.512, 29.930], ["M9", 324.512, 117.930], ["M9", 324.512, 123.930], ["M9", 324.512, 129.930],
+  ["M9", 324.512, 217.930], ["M9", 324.512, 223.930], ["M9", 324.512, 229.930], ["M9", 321.312, 17.930],
+  ["M9", 321.312, 23.930], ["M9", 321.312, 29.930], ["M9", 321.312, 117.930], ["M9", 321.312, 123.930],
+  ["M9", 321.312, 129.930], ["M9", 321.312, 217.930], ["M9", 321.312, 223.930], ["M9", 321.312, 229.930],
+  ["M9", 274.512, 67.930], ["M9", 274.512, 73.930], ["M9", 274.512, 79.930], ["M9", 274.512, 167.930],
+  ["M9", 274.512, 173.930], ["M9", 274.512, 179.930], ["M9", 271.312, 67.930], ["M9", 271.312, 73.930],
+  ["M9", 271.312, 79.930], ["M9", 271.312, 167.930], ["M9", 271.312, 173.930], ["M9", 271.312, 179.930],
+  ["M9", 224.512, 17.930], ["M9", 224.512, 23.930], ["M9", 224.512, 29.930], ["M9", 224.512, 117.930],
+  ["M9", 224.512, 123.930], ["M9", 224.512, 129.930], ["M9", 224.512, 217.930], ["M9", 224.512, 223.930],
+  ["M9", 224.512, 229.930], ["M9", 221.312, 17.930], ["M9", 221.312, 23.930], ["M9", 221.312, 29.930],
+  ["M9", 221.312, 117.930], ["M9", 221.312, 123.930], ["M9", 221.312, 129.930], ["M9", 221.312, 217.930],
+  ["M9", 221.312, 223.930], ["M9", 221.312, 229.930], ["M9", 174.512, 67.930], ["M9", 174.512, 73.930],
+  ["M9", 174.512, 79.930], ["M9", 174.512, 167.930], ["M9", 174.512, 173.930], ["M9", 174.512, 179.930],
+  ["M9", 171.312, 67.930], ["M9", 171.312, 73.930], ["M9", 171.312, 79.930], ["M9", 171.312, 167.930],
+  ["M9", 171.312, 173.930], ["M9", 171.312, 179.930], ["M9", 124.512, 17.930], ["M9", 124.512, 23.930],
+  ["M9", 124.512, 29.930], ["M9", 124.512, 117.930], ["M9", 124.512, 123.930], ["M9", 124.512, 129.930],
+  ["M9", 124.512, 217.930], ["M9", 124.512, 223.930], ["M9", 124.512, 229.930], ["M9", 121.312, 17.930],
+  ["M9", 121.312, 23.930], ["M9", 121.312, 29.930], ["M9", 121.312, 117.930], ["M9", 121.312, 123.930],
+  ["M9", 121.312, 129.930], ["M9", 121.312, 217.930], ["M9", 121.312, 223.930], ["M9", 121.312, 229.930],
+  ["M9", 74.512, 67.930], ["M9", 74.512, 73.930], ["M9", 74.512, 79.930], ["M9", 74.512, 167.930],
+  ["M9", 74.512, 173.930], ["M9", 74.512, 179.930], ["M9", 71.312, 67.930], ["M9", 71.312, 73.930],
+  ["M9", 71.312, 79.930], ["M9", 71.312, 167.930], ["M9", 71.312, 173.930], ["M9", 71.312, 179.930],
+  ["M9", 24.512, 17.930], ["M9", 24.512, 23.930], ["M9", 24.512, 29.930], ["M9", 24.512, 117.930],
+  ["M9", 24.512, 123.930], ["M9", 24.512, 129.930], ["M9", 24.512, 217.930], ["M9", 24.512, 223.930],
+  ["M9", 24.512, 229.930], ["M9", 21.312, 17.930], ["M9", 21.312, 23.930], ["M9", 21.312, 29.930],
+  ["M9", 21.312, 117.930], ["M9", 21.312, 123.930], ["M9", 21.312, 129.930], ["M9", 21.312, 217.930],
+  ["M9", 21.312, 223.930], ["M9", 21.312, 229.930],
 ]
 sources.VSS = [
-  ["M9", 482.464, 19.820], ["M9", 482.464, 25.820], ["M9", 482.464, 31.820], ["M9", 482.464, 119.820],
-  ["M9", 482.464, 125.820], ["M9", 482.464, 131.820], ["M9", 482.464, 219.820], ["M9", 482.464, 225.820],
-  ["M9", 482.464, 231.820], ["M9", 472.864, 19.820], ["M9", 472.864, 25.820], ["M9", 472.864, 31.820],
-  ["M9", 472.864, 119.820], ["M9", 472.864, 125.820], ["M9", 472.864, 131.820], ["M9", 472.864, 219.820],
-  ["M9", 472.864, 225.820], ["M9", 472.864, 231.820], ["M9", 432.464, 69.820], ["M9", 432.464, 75.820],
-  ["M9", 432.464, 81.820], ["M9", 432.464, 169.820], ["M9", 432.464, 175.820], ["M9", 432.464, 181.820],
-  ["M9", 422.864, 69.820], ["M9", 422.864, 75.820], ["M9", 422.864, 81.820], ["M9", 422.864, 169.820],
-  ["M9", 422.864, 175.820], ["M9", 422.864, 181.820], ["M9", 382.464, 19.820], ["M9", 382.464, 25.820],
-  ["M9", 382.464, 31.820], ["M9", 382.464, 119.820], ["M9", 382.464, 125.820], ["M9", 382.464, 131.820],
-  ["M9", 382.464, 219.820], ["M9", 382.464, 225.820], ["M9", 382.464, 231.820], ["M9", 372.864, 19.820],
-  ["M9", 372.864, 25.820], ["M9", 372.864, 31.820], ["M9", 372.864, 119.820], ["M9", 372.864, 125.820],
-  ["M9", 372.864, 131.820], ["M9", 372.864, 219.820], ["M9", 372.864, 225.820], ["M9", 372.864, 231.820],
-  ["M9", 332.464, 69.820], ["M9", 332.464, 75.820], ["M9", 332.464, 81.820], ["M9", 332.464, 169.820],
-  ["M9", 332.464, 175.820], ["M9", 332.464, 181.820], ["M9", 322.864, 69.820], ["M9", 322.864, 75.820],
-  ["M9", 322.864, 81.820], ["M9", 322.864, 169.820], ["M9", 322.864, 175.820], ["M9", 322.864, 181.820],
-  ["M9", 282.464, 19.820], ["M9", 282.464, 25.820], ["M9", 282.464, 31.820], ["M9", 282.464, 119.820],
-  ["M9", 282.464, 125.820], ["M9", 282.464, 131.820], ["M9", 282.464, 219.820], ["M9", 282.464, 225.820],
-  ["M9", 282.464, 231.820], ["M9", 272.864, 19.820], ["M9", 272.864, 25.820], ["M9", 272.864, 31.820],
-  ["M9", 272.864, 119.820], ["M9", 272.864, 125.820], ["M9", 272.864, 131.820], ["M9", 272.864, 219.820],
-  ["M9", 272.864, 225.820], ["M9", 272.864, 231.820], ["M9", 232.464, 69.820], ["M9", 232.464, 75.820],
-  ["M9", 232.464, 81.820], ["M9", 232.464, 169.820], ["M9", 232.464, 175.820], ["M9", 232.464, 181.820],
-  ["M9", 222.864, 69.820], ["M9", 222.864, 75.820], ["M9", 222.864, 81.820], ["M9", 222.864, 169.820],
-  ["M9", 222.864, 175.820], ["M9", 222.864, 181.820], ["M9", 182.464, 19.820], ["M9", 182.464, 25.820],
-  ["M9", 182.464, 31.820], ["M9", 182.464, 119.820], ["M9", 182.464, 125.820], ["M9", 182.464, 131.820],
-  ["M9", 182.464, 219.820], ["M9", 182.464, 225.820], ["M9", 182.464, 231.820], ["M9", 172.864, 19.820],
-  ["M9", 172.864, 25.820], ["M9", 172.864, 31.820], ["M9", 172.864, 119.820], ["M9", 172.864, 125.820],
-  ["M9", 172.864, 131.820], ["M9", 172.864, 219.820], ["M9", 172.864, 225.820], ["M9", 172.864, 231.820],
-  ["M9", 132.464, 69.820], ["M9", 132.464, 75.820], ["M9", 132.464, 81.820], ["M9", 132.464, 169.820],
-  ["M9", 132.464, 175.820], ["M9", 132.464, 181.820], ["M9", 122.864, 69.820], ["M9", 122.864, 75.820],
-  ["M9", 122.864, 81.820], ["M9", 122.864, 169.820], ["M9", 122.864, 175.820], ["M9", 122.864, 181.820],
-  ["M9", 82.464, 19.820], ["M9", 82.464, 25.820], ["M9", 82.464, 31.820], ["M9", 82.464, 119.820],
-  ["M9", 82.464, 125.820], ["M9", 82.464, 131.820], ["M9", 82.464, 219.820], ["M9", 82.464, 225.820],
-  ["M9", 82.464, 231.820], ["M9", 72.864, 19.820], ["M9", 72.864, 25.820], ["M9", 72.864, 31.820],
-  ["M9", 72.864, 119.820], ["M9", 72.864, 125.820], ["M9", 72.864, 131.820], ["M9", 72.864, 219.820],
-  ["M9", 72.864, 225.820], ["M9", 72.864, 231.820], ["M9", 32.464, 69.820], ["M9", 32.464, 75.820],
-  ["M9", 32.464, 81.820], ["M9", 32.464, 169.820], ["M9", 32.464, 175.820], ["M9", 32.464, 181.820],
-  ["M9", 22.864, 69.820], ["M9", 22.864, 75.820], ["M9", 22.864, 81.820], ["M9", 22.864, 169.820],
-  ["M9", 22.864, 175.820], ["M9", 22.864, 181.820],
+  ["M9", 477.712, 17.930], ["M9", 477.712, 23.930], ["M9", 477.712, 29.930], ["M9", 477.712, 117.930],
+  ["M9", 477.712, 123.930], ["M9", 477.712, 129.930], ["M9", 477.712, 217.930], ["M9", 477.712, 223.930],
+  ["M9", 477.712, 229.930], ["M9", 468.112, 17.930], ["M9", 468.112, 23.930], ["M9", 468.112, 29.930],
+  ["M9", 468.112, 117.930], ["M9", 468.112, 123.930], ["M9", 468.112, 129.930], ["M9", 468.112, 217.930],
+  ["M9", 468.112, 223.930], ["M9", 468.112, 229.930], ["M9", 427.712, 67.930], ["M9", 427.712, 73.930],
+  ["M9", 427.712, 79.930], ["M9", 427.712, 167.930], ["M9", 427.712, 173.930], ["M9", 427.712, 179.930],
+  ["M9", 418.112, 67.930], ["M9", 418.112, 73.930], ["M9", 418.112, 79.930], ["M9", 418.112, 167.930],
+  ["M9", 418.112, 173.930], ["M9", 418.112, 179.930], ["M9", 377.712, 17.930], ["M9", 377.712, 23.930],
+  ["M9", 377.712, 29.930], ["M9", 377.712, 117.930], ["M9", 377.712, 123.930], ["M9", 377.712, 129.930],
+  ["M9", 377.712, 217.930], ["M9", 377.712, 223.930], ["M9", 377.712, 229.930], ["M9", 368.112, 17.930],
+  ["M9", 368.112, 23.930], ["M9", 368.112, 29.930], ["M9", 368.112, 117.930], ["M9", 368.112, 123.930],
+  ["M9", 368.112, 129.930], ["M9", 368.112, 217.930], ["M9", 368.112, 223.930], ["M9", 368.112, 229.930],
+  ["M9", 327.712, 67.930], ["M9", 327.712, 73.930], ["M9", 327.712, 79.930], ["M9", 327.712, 167.930],
+  ["M9", 327.712, 173.930], ["M9", 327.712, 179.930], ["M9", 318.112, 67.930], ["M9", 318.112, 73.930],
+  ["M9", 318.112, 79.930], ["M9", 318.112, 167.930], ["M9", 318.112, 173.930], ["M9", 318.112, 179.930],
+  ["M9", 277.712, 17.930], ["M9", 277.712, 23.930], ["M9", 277.712, 29.930], ["M9", 277.712, 117.930],
+  ["M9", 277.712, 123.930], ["M9", 277.712, 129.930], ["M9", 277.712, 217.930], ["M9", 277.712, 223.930],
+  ["M9", 277.712, 229.930], ["M9", 268.112, 17.930], ["M9", 268.112, 23.930], ["M9", 268.112, 29.930],
+  ["M9", 268.112, 117.930], ["M9", 268.112, 123.930], ["M9", 268.112, 129.930], ["M9", 268.112, 217.930],
+  ["M9", 268.112, 223.930], ["M9", 268.112, 229.930], ["M9", 227.712, 67.930], ["M9", 227.712, 73.930],
+  ["M9", 227.712, 79.930], ["M9", 227.712, 167.930], ["M9", 227.712, 173.930], ["M9", 227.712, 179.930],
+  ["M9", 218.112, 67.930], ["M9", 218.112, 73.930], ["M9", 218.112, 79.930], ["M9", 218.112, 167.930],
+  ["M9", 218.112, 173.930], ["M9", 218.112, 179.930], ["M9", 177.712, 17.930], ["M9", 177.712, 23.930],
+  ["M9", 177.712, 29.930], ["M9", 177.712, 117.930], ["M9", 177.712, 123.930], ["M9", 177.712, 129.930],
+  ["M9", 177.712, 217.930], ["M9", 177.712, 223.930], ["M9", 177.712, 229.930], ["M9", 168.112, 17.930],
+  ["M9", 168.112, 23.930], ["M9", 168.112, 29.930], ["M9", 168.112, 117.930], ["M9", 168.112, 123.930],
+  ["M9", 168.112, 129.930], ["M9", 168.112, 217.930], ["M9", 168.112, 223.930], ["M9", 168.112, 229.930],
+  ["M9", 127.712, 67.930], ["M9", 127.712, 73.930], ["M9", 127.712, 79.930], ["M9", 127.712, 167.930],
+  ["M9", 127.712, 173.930], ["M9", 127.712, 179.930], ["M9", 118.112, 67.930], ["M9", 118.112, 73.930],
+  ["M9", 118.112, 79.930], ["M9", 118.112, 167.930], ["M9", 118.112, 173.930], ["M9", 118.112, 179.930],
+  ["M9", 77.712, 17.930], ["M9", 77.712, 23.930], ["M9", 77.712, 29.930], ["M9", 77.712, 117.930],
+  ["M9", 77.712, 123.930], ["M9", 77.712, 129.930], ["M9", 77.712, 217.930], ["M9", 77.712, 223.930],
+  ["M9", 77.712, 229.930], ["M9", 68.112, 17.930], ["M9", 68.112, 23.930], ["M9", 68.112, 29.930],
+  ["M9", 68.112, 117.930], ["M9", 68.112, 123.930], ["M9", 68.112, 129.930], ["M9", 68.112, 217.930],
+  ["M9", 68.112, 223.930], ["M9", 68.112, 229.930], ["M9", 27.712, 67.930], ["M9", 27.712, 73.930],
+  ["M9", 27.712, 79.930], ["M9", 27.712, 167.930], ["M9", 27.712, 173.930], ["M9", 27.712, 179.930],
+  ["M9", 18.112, 67.930], ["M9", 18.112, 73.930], ["M9", 18.112, 79.930], ["M9", 18.112, 167.930],
+  ["M9", 18.112, 173.930], ["M9", 18.112, 179.930],
 ]

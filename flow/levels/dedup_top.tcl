@@ -61,6 +61,7 @@ set power_straps [lreplace $power_straps [lsearch -index 0 $power_straps M5] [ls
 # pitch.
 lappend power_straps {M7 0.544 1.6 10.8 2.0} {M8 2.0 1.0 6.0 4.0}
 set bump_pitch 50.0
+set bump_pad 16.0
 set bump_strap_width 2.0
 set bump_strap_spacing 1.2
 set bump_strap_nets {VSS VDD VDD VSS}
