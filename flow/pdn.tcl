@@ -63,8 +63,11 @@ add_connects core $power_connects
 # SRAM GRIDS
 # The SRAM supply pins are thin M4 bars, so M5 straps cross them densely and
 # each bar carries its current only a short way to a via.
+# The core straps stop closer to an SRAM than the cells do. Cut at the
+# placement halo, they ended just short of the first rail beyond it, whose
+# row then drew its current along the rail from beyond the SRAMs.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macro_masters \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [lrepeat 4 $strap_halo]
 foreach strap $macro_power_straps {
   lassign $strap layer width spacing pitch offset
   add_pdn_stripe -grid srams -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset

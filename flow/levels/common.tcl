@@ -1,6 +1,7 @@
 # FLOORPLAN
 set utilization 0.52
 set macro_halo 1.0
+set strap_halo 0.4
 set hold_room 5.0         ;# about five hold buffers deep in front of the pins
 
 # PINS
