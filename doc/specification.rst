@@ -566,7 +566,9 @@ tree is bounded by the 4 ns scan timing and not by the core clock.
 
 Clock gates use the ``clock_gate`` wrapper with its test enable tied to
 ``scan_en``. There is one on each SHA engine, on each staging buffer's read
-registers and on each BIST controller.
+registers, on each BIST controller, on each slot of a lane's descriptor
+queue, and on each of the four beat registers and the output register of the
+east output stage.
 
 Floorplan
 ---------
@@ -627,6 +629,16 @@ Changes since the freeze:
   reset check failed on the RTL, because a flop written in RTL is cleared
   only on an edge of a reset that is held low from time zero. Only the top
   uses the synchronizer, so the partitions' areas are unchanged.
+- ``d24b8cb``: clock gates replace the hold muxes of the lane's descriptor
+  queue slots and of the top's east output stage, the SHA core adds its
+  chaining value two words a cycle, and the top's lane pin registers load
+  every cycle. The reason is the size that sign-off's placement reports
+  (12,554 + 4 x 43,254 + 46,425 cells against about 118,000). The lane's cell
+  area fell from 5,009.1 to 4,551.5 um\ :sup:`2`, so its outline was derived
+  again at 52% (run record *Cell count after RTL freeze*). At the freeze the
+  lane was 175.770 x 119.880 um and the die 505.328 x 251.640 um.
+
+The table gives the outlines of the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -642,20 +654,20 @@ Changes since the freeze:
      - 2,878
      - 55.728 x 55.890
    * - ``hash_lane``
-     - 5,009.1
+     - 4,551.5
      - 5,617.9
-     - 20,437
-     - 175.770 x 119.880
+     - 19,557
+     - 171.018 x 117.990
    * - ``dedup_top``
-     - 3,386.4
+     - 3,001.0
      - 6,224.4
      - set by the partitions
-     - 505.328 x 251.640
+     - 495.824 x 247.860
 
 The engines came out about twice the planned size, so the lane needs about
-20,400 um\ :sup:`2` instead of 17,570. The lane is made 119.88 um tall, so
+19,600 um\ :sup:`2` instead of 17,570. The lane is made 117.99 um tall, so
 that with a 120 um spine the die stays twice as wide as it is tall
-(505.3 / 251.6 = 2.01). The spine is wider than the 90 um planned because the
+(495.8 / 247.9 = 2.00). The spine is wider than the 90 um planned because the
 four lanes' context buses have only the corridors beside ``u_chunker`` and M7
 above it (see the run record "Top routing and the spine width"). ``u_chunker`` stands on the
 top's M5 strap pitch, so its south pins keep clear of the top's straps in the
