@@ -14,3 +14,5 @@ reason = "The controller's clock gate is open only in reset, at a start and whil
 #   are busy as well the top has no credit to send one.
 # - sha_engine.sv, read_valid without reset: one extra SRAM read in the first
 #   reset cycle, whose data no engine uses.
+# - clock_gate.sv SE stuck at 1 on the BIST gate: the idle controller is
+#   clocked, and each of its registers reloads the value it holds.

@@ -739,8 +739,8 @@ module dedup_tb;
   endtask
 
   // DESCRIPTOR BACKPRESSURE
-  // Just after reset the first five pages go to lanes 0, 1, 2, 3 and 0, and
-  // every lane queue starts at its first slot. The second descriptor of
+  // After the last-slot case below, as just after reset, the first five pages
+  // go to lanes 0, 1, 2, 3 and 0, and every lane queue starts at its first slot. The second descriptor of
   // context a then waits in lane 0 behind a full output stage while the other
   // engine there pushes one of context b. If lane 0 sent the store of a
   // early, the next page of a in lane 3 would be granted and its first
@@ -751,6 +751,7 @@ module dedup_tb;
     int          contexts [$];
     byte_queue_t first_write;
     ingest_page  plan [$];
+    int          seen_before;
 
     pick_contexts(contexts, 4, -1);
     first_write = shaped_write(rng, 2 * PAGE_BYTES, {1023, 2500, PAGE_BYTES + 50});
@@ -761,10 +762,11 @@ module dedup_tb;
     plan.push_back(good_page(contexts[3], page_of(shaped_write(rng, PAGE_BYTES, {1023}), 0), 1'b0));
 
     set_ready(READY_HIGH, 100);
+    seen_before = descriptors_seen;
     fork
       send_all(plan);
       begin
-        wait (descriptors_seen == 1);
+        wait (descriptors_seen == seen_before + 1);
         set_ready(READY_LOW, 0);
         repeat (OVERTAKE_HOLD) @(negedge clk);
         set_ready(READY_HIGH, 100);
@@ -773,11 +775,65 @@ module dedup_tb;
     drain();
   endtask
 
+  // The same hazard in a lane queue's last slot. Eight pages after reset go
+  // to lanes 0 to 3 twice, and each lane pushes exactly five descriptors, so
+  // every queue is back at its first slot for the case above. Lane 0's first
+  // engine pushes four of context x into slots 0 to 3, and its second engine
+  // then the first of context c into slot 4, because that chunk ends late in
+  // a page that reaches the lane later. The next page of c, with the other
+  // four descriptors of c, waits in lane 1 for the grant, which lane 0's
+  // store of c must hold back until slot 4 has left, however long desc_ready
+  // stays low. Lane 1 has nothing else queued by then, so a descriptor of
+  // that page would leave ahead of slot 4.
+  localparam int LAST_SLOT_HOLD = 16000;   // cycles with desc_ready low
+
+  task automatic run_last_slot();
+    int          contexts [$];
+    int          four_ends [$];
+    int          no_ends [$];
+    byte_queue_t writes [5];
+    int          lengths [5][$];
+    ingest_page  plan [$];
+
+    four_ends = {1023, 2047, 3071, 4095};
+    writes[0] = shaped_write(rng, PAGE_BYTES, four_ends);
+    lengths[0] = {1024, 1024, 1024, 1024};
+    writes[1] = shaped_write(rng, PAGE_BYTES, no_ends);
+    lengths[1] = {PAGE_BYTES};
+    writes[2] = shaped_write(rng, 2 * PAGE_BYTES, four_ends);
+    lengths[2] = {1024, 1024, 1024, 1024, PAGE_BYTES};
+    writes[3] = shaped_write(rng, 2 * PAGE_BYTES, four_ends);
+    lengths[3] = {1024, 1024, 1024, 1024, PAGE_BYTES};
+    writes[4] = shaped_write(rng, 2 * PAGE_BYTES, {4000, PAGE_BYTES + 1000, PAGE_BYTES + 2100, PAGE_BYTES + 3200});
+    lengths[4] = {4001, 1096, 1100, 1100, 895};
+    for (int w = 0; w < 5; w++) begin
+      if (!lengths_match(writes[w], lengths[w], $sformatf("last slot write %0d", w))) begin
+        fail($sformatf("the crafted data for last slot write %0d does not give the intended chunks", w));
+      end
+    end
+
+    pick_contexts(contexts, 5, -1);
+    plan.push_back(good_page(contexts[0], page_of(writes[0], 0), 1'b1));
+    plan.push_back(good_page(contexts[1], page_of(writes[1], 0), 1'b1));
+    plan.push_back(good_page(contexts[2], page_of(writes[2], 0), 1'b0));
+    plan.push_back(good_page(contexts[3], page_of(writes[3], 0), 1'b0));
+    plan.push_back(good_page(contexts[4], page_of(writes[4], 0), 1'b0));
+    plan.push_back(good_page(contexts[4], page_of(writes[4], 1), 1'b1));
+    plan.push_back(good_page(contexts[2], page_of(writes[2], 1), 1'b1));
+    plan.push_back(good_page(contexts[3], page_of(writes[3], 1), 1'b1));
+
+    set_ready(READY_LOW, 0);
+    send_all(plan);
+    repeat (LAST_SLOT_HOLD) @(negedge clk);
+    drain();
+  endtask
+
   task automatic run_backpressure();
     int         contexts [$];
     ingest_page plan [$];
     bit         traffic_done;
 
+    run_last_slot();
     run_overtake();
 
     pick_contexts(contexts, 2, -1);
