@@ -81,13 +81,14 @@ $(LEVELS:%=final-%): final-%: eco-%
 # abstract and views are for the chip that places it.
 $(LEVELS:%=abstract-%): abstract-%: final-%
 	$(STAGE) --name "abstract $*" --dir $(BUILD)/$*/abstract \
-	  --outputs $*.lef $*_slow.lib $*_typical.lib $*_fast.lib \
+	  --outputs $*.lef $*_slow.lib $*_typical.lib $*_fast.lib $*_slow.latency \
 	  --inputs flow/abstract.tcl $(LEVEL_SETUP) $(BUILD)/$*/final/$*.odb -- \
 	  sh -c "for corner in slow typical fast; do \
 	    env CORNER=\$$corner $(RUN_PNR) flow/abstract.tcl > $(BUILD)/$*/abstract/\$$corner.log 2>&1 || exit 1; done"
 
 BLOCK_VIEWS_dedup_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef \
-  $(foreach corner,slow typical fast,$(BUILD)/$(partition)/abstract/$(partition)_$(corner).lib))
+  $(foreach corner,slow typical fast,$(BUILD)/$(partition)/abstract/$(partition)_$(corner).lib) \
+  $(BUILD)/$(partition)/abstract/$(partition)_slow.latency)
 BLOCK_LAYOUTS_dedup_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).gds)
 floorplan-dedup_top pdn-dedup_top place-dedup_top: $(PARTITIONS:%=abstract-%)
 

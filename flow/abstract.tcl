@@ -29,4 +29,10 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/$level.lef
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $stage_dir/${level}_$corner.lib
-puts [format "ABSTRACT %s: %s view, mean clock arrival %.1f ps" $level $corner [mean_clock_arrival clk]]
+
+# The top pads the partition's clock pin against this latency.
+set latency [mean_clock_arrival clk]
+set output [open $stage_dir/${level}_$corner.latency w]
+puts $output [format %.1f $latency]
+close $output
+puts [format "ABSTRACT %s: %s view, mean clock arrival %.1f ps" $level $corner $latency]

@@ -44,17 +44,23 @@ proc pin_arrival {pin corner} {
   }
   return [expr {($early + $late) / 2}]
 }
+proc partition_latency {master} {
+  set input [open $::build/$master/abstract/${master}_slow.latency]
+  set latency [string trim [read $input]]
+  close $input
+  return $latency
+}
 set padding {}
-if {[info exists partition_latency]} {
+if {[info exists padded_partitions]} {
   read_timing
   set top_mean [mean_clock_arrival clk slow]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![dict exists $partition_latency $master]} {
+    if {$master ni $padded_partitions} {
       continue
     }
     set pin [$inst getName]/clk
-    set late [expr {$top_mean - [dict get $partition_latency $master] - [pin_arrival $pin slow]}]
+    set late [expr {$top_mean - [partition_latency $master] - [pin_arrival $pin slow]}]
     set cells [expr {max(0, int(round($late / $partition_pad_step)))}]
     puts [format "ECO %s: %s clocked %.1f ps early, %d delay cells" $level [$inst getName] $late $cells]
     if {$cells > 0} {

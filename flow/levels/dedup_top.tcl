@@ -106,21 +106,26 @@ set insertion_buffer BUFx4_ASAP7_75t_L
 set repair_on_global_routes 1
 
 # PARTITION CLOCK PINS
-# Each partition pads its tree to a mean latency of 300 ps at the slow corner
-# (flow/levels/partition.tcl); the ECO stage pads each partition's clock pin
-# to bring its registers to the top's mean, in steps of one delay cell, about
-# 23 ps at the slow corner. Its setup margin covers the 8 ps by which flat
-# timing read the lanes' paths to the scan outputs worse than the top did.
-set partition_latency {hash_lane 300.0 chunker 300.0}
+# Each partition pads its tree to a mean latency of about 300 ps at the slow
+# corner (flow/levels/partition.tcl); the ECO stage pads each partition's
+# clock pin to bring its registers to the top's mean, in steps of one delay
+# cell, about 23 ps at the slow corner. It counts with the mean latency that
+# the partition's routed layout has, as its abstract stage measures it: the
+# reduced lane came out at 287 ps, and counted at 300 ps its registers stood
+# 23 ps before the top's, which cost the ingest inputs 10 ps of flat hold.
+# Its setup margin covers the 8 ps by which flat timing read the lanes' paths
+# to the scan outputs worse than the top did.
+set padded_partitions {hash_lane chunker}
 set partition_pad_step 23.0
 set eco_setup_margin 15.0
 
 # INGEST INPUT HOLD
 # Flat timing counts the ingest inputs' budgets from the register nearest the
 # mean over every level's registers, a lane's, and read their hold 15 ps worse
-# at the fast corner than the top's own timing did. The ECO stage repairs
-# their hold against an input 13 ps earlier than the budget.
-set input_hold_extra {s_axis_* 13.0}
+# at the fast corner than the top's own timing did, and 26 ps worse once the
+# lanes' clock pins took two delay cells each. The ECO stage repairs their
+# hold against an input 30 ps earlier than the budget.
+set input_hold_extra {s_axis_* 30.0}
 
 # ROUTING LIMITS
 # The worst ends on global routes are the SRAM inputs behind the BIST select
