@@ -34,8 +34,9 @@ The status column says how far the covering test or run has got:
        of that page, and the next page of the context is granted only after
        that store.
      - Testbench ``backpressure`` (consecutive pages of one context in
-       different lanes under long ``desc_ready`` stalls). Murphi
-       ``context_ownership`` (order check).
+       different lanes under long ``desc_ready`` stalls, with the earlier
+       page's last descriptor in a lane queue's second slot and in its last
+       slot). Murphi ``context_ownership`` (order check).
      - model passed, testbench passed on the RTL
    * - DR-2
      - serious

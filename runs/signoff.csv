@@ -8,18 +8,18 @@ chunker,bench_lane2_pages,80
 chunker,bench_lane3_pages,80
 chunker,bench_sha_engines,8
 chunker,bench_single_bytes_per_cycle,0.932
-chunker,cell_area_um2,1436.03
+chunker,cell_area_um2,1439.22
 chunker,core_area_um2,2878.21
 chunker,die_area_um2,3114.64
 chunker,excepted_endpoints,0
 chunker,exceptions,4
-chunker,hold_slack_ns,0.009651
+chunker,hold_slack_ns,0.009022
 chunker,period_ns,0.943
-chunker,power_mw,14.592
-chunker,setup_slack_ns,0.020233
+chunker,power_mw,14.5814
+chunker,setup_slack_ns,0.02875
 chunker,synth_cells,12001
 chunker,timed_endpoints,6188
-chunker,wire_length_um,72890.3
+chunker,wire_length_um,72230.5
 dedup_top,bench_bist_cycles,2579
 dedup_top,bench_bytes_per_cycle,7.745
 dedup_top,bench_cycles,173922
@@ -29,20 +29,20 @@ dedup_top,bench_lane2_pages,80
 dedup_top,bench_lane3_pages,80
 dedup_top,bench_sha_engines,8
 dedup_top,bench_single_bytes_per_cycle,0.932
-dedup_top,cell_area_um2,5844.33
-dedup_top,core_area_um2,127148
-dedup_top,die_area_um2,127161
+dedup_top,cell_area_um2,5345.19
+dedup_top,core_area_um2,122883
+dedup_top,die_area_um2,122895
 dedup_top,excepted_endpoints,3206
 dedup_top,exceptions,14
-dedup_top,hold_slack_ns,0.009071
+dedup_top,hold_slack_ns,0.012372
 dedup_top,max_delays_ns,9.943
 dedup_top,period_ns,0.943
-dedup_top,power_mw,271.447
-dedup_top,setup_slack_ns,0.04738
-dedup_top,synth_cells,24280
+dedup_top,power_mw,252.292
+dedup_top,setup_slack_ns,0.042079
+dedup_top,synth_cells,19735
 dedup_top,throughput_share,1.01908
-dedup_top,timed_endpoints,55021
-dedup_top,wire_length_um,846417
+dedup_top,timed_endpoints,55041
+dedup_top,wire_length_um,812805
 hash_lane,bench_bist_cycles,2579
 hash_lane,bench_bytes_per_cycle,7.745
 hash_lane,bench_cycles,173922
@@ -52,15 +52,15 @@ hash_lane,bench_lane2_pages,80
 hash_lane,bench_lane3_pages,80
 hash_lane,bench_sha_engines,8
 hash_lane,bench_single_bytes_per_cycle,0.932
-hash_lane,cell_area_um2,6305.92
-hash_lane,core_area_um2,20437.4
-hash_lane,die_area_um2,21071.3
+hash_lane,cell_area_um2,5931.55
+hash_lane,core_area_um2,19558.8
+hash_lane,die_area_um2,20178.4
 hash_lane,excepted_endpoints,0
 hash_lane,exceptions,4
-hash_lane,hold_slack_ns,0.009307
+hash_lane,hold_slack_ns,0.008951
 hash_lane,period_ns,0.943
-hash_lane,power_mw,54.6961
-hash_lane,setup_slack_ns,0.022289
-hash_lane,synth_cells,34292
-hash_lane,timed_endpoints,57579
-hash_lane,wire_length_um,544366
+hash_lane,power_mw,50.1374
+hash_lane,setup_slack_ns,0.016381
+hash_lane,synth_cells,29824
+hash_lane,timed_endpoints,57121
+hash_lane,wire_length_um,484359

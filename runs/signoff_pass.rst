@@ -1,6 +1,73 @@
 Sign-off pass of every level
 ============================
 
+Pass after the size reduction
+-----------------------------
+
+Whole ``signoff run -j 8 --record`` of each level on the layouts of
+``5c49c00`` (``runs/size_reduction.rst``), in a second checkout of that
+commit without the locked limits beside it: SIGNOFF PASS at all three
+levels, ``lock`` not applicable there. ``signoff/pending`` held one row of
+the project's own (``placed-cells``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chunker
+     - hash_lane
+     - dedup_top
+   * - verdict
+     - PASS, 26 checks
+     - PASS, 26 checks
+     - PASS, 28 checks
+   * - setup, func and mbist, SS (ps)
+     - +28.8
+     - +16.4
+     - +42.1
+   * - setup, scan, SS (ps)
+     - +1,570
+     - +1,156
+     - +991 (``rst_n`` to ``desc_valid``)
+   * - hold, worst corner (ps)
+     - +9.0 (FF)
+     - +9.0 (FF)
+     - +12.4 (FF)
+   * - static IR drop, VDD and VSS
+     - 0.76%, 0.54%
+     - 0.63%, 0.47%
+     - 1.77%, 1.53%
+   * - placed cells
+     - 12,631
+     - 39,623
+     - 40,783
+   * - clock slew (ps)
+     - 31.8
+     - 33.4
+     - 29.9
+   * - mutants, all and control
+     - 97%, 95%
+     - 93%, 95%
+     - 87%, 90%
+   * - power (mW)
+     - 14.6
+     - 50.1
+     - 252.3 (with the partitions and SRAMs)
+
+The top's worst setup end is the ingest input ``s_axis_tdata[32]``. The own
+checks passed (``make checks MBIST_STAGE=final``): scan shift through every
+chain (longest 106, 243 and 321 flops), MBIST on the final netlists with all
+22 fail bits in 2,579 cycles, the four-state reset check, the bench's
+assertions, SLVT 4.9%, 6.3% and 9.0%, one test mux on every SRAM pin, outline
+495.8 x 247.9 um, and flat timing::
+
+   flat timing final with extracted parasitics: PASS setup WNS 28.7 ps (func slow), hold WNS 5.9 ps (func fast), 6 sessions
+
+Neither ``make check-faults`` nor a release run was made on these layouts.
+
+Pass on the layouts of ``2821877``
+----------------------------------
+
 Whole ``signoff run -j 8 --record`` of each level in the main checkout at
 commit ``9acce38``, on the layouts of ``2821877``, where the top's ECO takes
 out the hold buffers that its extracted layout shows to be surplus

@@ -86,6 +86,31 @@ pitch to 2.7 um changed the drop only to 1.13%. With the core straps cut
 lane read 0.63% for VDD and 0.47% for VSS. These two trials ran at 6 threads
 with ``--only ir,slack``.
 
+Flat hold on the ingest inputs
+------------------------------
+
+With every level passing its own run, flat timing across the levels missed
+hold at the fast corner on the ingest inputs:
+
+.. code-block:: text
+
+   flat timing final with extracted parasitics: FAIL setup WNS 17.6 ps (func slow), hold WNS -9.9 ps (func fast), 6 sessions
+
+The worst end was ``s_axis_tdata[38]`` into ``u_ingest.pin_data[38]``, and
+all ten misses were ingest inputs. Their budgets count from the mean clock
+arrival over every level's registers, most of them in the lanes. The top's
+ECO pads each partition's clock pin against a partition latency of 300 ps,
+but the reduced lane's tree came out at 287.2 ps at the slow corner (its
+abstract stage's figure), so one delay cell left the lanes' registers about
+23 ps before the top's. The partition's abstract stage now writes its mean
+latency, and the ECO pads against that figure (commit ``5c49c00``): each
+lane then took two delay cells. Flat hold on the ingest inputs rose to
++3.8 ps. Their ECO repair against an input 20 ps early instead of 13 ps
+changed nothing, because the top's own timing already met that at +9.9 ps;
+against 30 ps early it added a few buffers, and flat hold read +5.9 ps
+(trials with each partition's parasitics from ``signoff run --only
+parasitics``).
+
 Tried and not kept
 ------------------
 
@@ -107,7 +132,10 @@ Before and after
 ----------------
 
 Flow figures at the slow corner for setup and the fast corner for hold, with
-extracted parasitics, built with ``make`` at 8 threads.
+extracted parasitics, built with ``make`` at 8 threads, for the first layout
+of the reduced RTL (``e968c02``) and the final one (``5c49c00``, with the
+strap and padding fixes above). Sign-off figures are from the whole runs of
+``2821877`` and ``5c49c00``.
 
 .. list-table::
    :header-rows: 1
@@ -115,35 +143,75 @@ extracted parasitics, built with ``make`` at 8 threads.
    * - figure
      - ``2e1b9e7``
      - ``e968c02``
+     - ``5c49c00``
    * - ``hash_lane``, synthesized cells
      - 34,296
+     - 29,828
      - 29,828
    * - ``hash_lane``, placed and routed cells
      - 43,254
      - 40,087
+     - 39,623
    * - ``hash_lane``, die (um)
      - 175.770 x 119.880
      - 171.018 x 117.990
-   * - ``hash_lane``, setup and hold (ps)
+     - 171.018 x 117.990
+   * - ``hash_lane``, flow setup and hold (ps)
      - +15.6, +10.8
      - +1.7, +11.2
+     - +16.0, +8.7
+   * - ``hash_lane``, sign-off setup, hold and VDD drop
+     - +22.3 ps, +9.3 ps, 0.53%
+     - +3.8 ps, +10.6 ps, 1.18% (fail)
+     - +16.4 ps, +9.0 ps, 0.63%
    * - ``dedup_top``, synthesized cells
      - 24,289
+     - 19,744
      - 19,744
    * - ``dedup_top``, placed and routed cells
      - 46,425
      - 41,705
+     - 40,783
    * - ``dedup_top``, die (um)
      - 505.328 x 251.640
      - 495.824 x 247.860
-   * - ``dedup_top``, setup and hold (ps)
-     - +45.6, +7.3
-     - +16.8, +12.8
-   * - placed total (chunker unchanged at 12,554)
+     - 495.824 x 247.860
+   * - ``dedup_top``, sign-off setup, hold and VDD drop
+     - +47.4 ps, +9.1 ps, 1.93%
+     - not run whole
+     - +42.1 ps, +12.4 ps, 1.77%
+   * - flat setup and hold at FF (ps)
+     - +20.0, +9.3
+     - not run
+     - +28.7, +5.9
+   * - ``chunker``, placed and routed cells
+     - 12,554
+     - 12,554
+     - 12,631
+   * - placed total
      - 231,995
      - 214,607
+     - 211,906
 
-The placed total is 7.5% lower and still about 1.8 times the specification's
-118,000. Of the lane's 40,087 cells, 4,608 are hold buffers (2,184 chains of
-them end at scan inputs) and 4,602 are setup buffers; of the top's 41,705,
-11,352 are slew and load buffers on the long buses to the lanes.
+The placed total is 8.7% lower and still about 1.8 times the specification's
+118,000. Of the lane's 39,623 cells, 3,918 are hold buffers and 4,765 setup
+buffers; of the top's 40,783, 10,946 are slew and load buffers on the long
+buses to the lanes and 4,920 setup buffers. The chunker's RTL did not
+change; its 77 more cells come from the new strap cut at its SRAMs.
+
+Sign-off
+--------
+
+Whole ``signoff run -j 8 --record`` of each level on the layouts of
+``5c49c00`` (with the testbench of ``585b516``): SIGNOFF PASS at every level,
+26, 26 and 28 checks, ``lock`` not applicable in that second checkout. The
+first whole run, on the layouts of ``e968c02``, failed the lane's ``ir`` and
+``record`` checks as above, and stopped there.
+
+A mutant survived that inverted the owner bit of the lane queue's slot 4:
+the engine whose last descriptor sat there sent its store early. The
+backpressure run now holds a context's only queued descriptor in that slot
+while the context's next page waits in another lane (commit ``585b516``). A
+copy of the queue with that bit inverted then failed the run with descriptor
+mismatches, and the lane's mutant score rose from 90% to 93%. The other
+survivors are listed with their reasons in the levels' verify settings.

@@ -204,3 +204,33 @@ Runs
      - 0
      - 46,425
      - 5,844
+   * - size_reduction
+     - chunker
+     - sign-off PASS (new strap cut)
+     - +28.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 12,631
+     - 1,439
+   * - size_reduction
+     - hash_lane
+     - sign-off PASS (clock gates, leaner chaining sum, outline 171.0 x 118.0)
+     - +16.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 39,623
+     - 5,932
+   * - size_reduction
+     - dedup_top
+     - sign-off PASS, flat timing met (padding by measured latency)
+     - +42.1
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 40,783
+     - 5,345

@@ -15,50 +15,51 @@ The design is a top level, `dedup_top`, with two hardened partitions:
 
 ![dedup_top after routing](doc/images/dedup_top_routed.png)
 
-The picture shows the routed top, 505.3 x 251.6 um: the four lanes at the
+The picture shows the routed top, 495.8 x 247.9 um: the four lanes at the
 corners (drawn as their abstracts), the spine with the context SRAMs, the
 top's logic and `u_chunker` in its middle, and the east strip with the
 descriptor output stage. `make picture-dedup_top` draws it.
 
 **Every level passes its whole sign-off run (SIGNOFF PASS): `chunker`,
-`hash_lane` and `dedup_top`, under the release bars too
-(`signoff run --release`).** The project's own checks pass too, flat
-timing across the levels included. One target is missed: the design is
-placed as 231,995 cells against the specification's 118,000 or so. The
+`hash_lane` and `dedup_top`.** The project's own checks pass too, flat
+timing across the levels included. The release bars (`signoff run
+--release`) were last run on a clean clone of `824c94e`, before the size
+reduction, and have not been run on the current layouts. One target is
+missed: the design is placed as 211,906 cells against the specification's
+118,000 or so (231,995 before the size reduction). The
 locked cell counts that sign-off's size check reads are twice the
 specification's estimates, so the check passes, and `signoff/pending` lists
 the miss as a row of the project's own (`placed-cells`).
 
 ## Targets
 
-Figures come from commit `2821877`, built with `make` at its default of 8
-threads, where the top's ECO takes out the hold buffers that its extracted
-layout shows to be surplus (`runs/hold_recovery.rst`). Sign-off figures are
-from the whole `signoff run` of each level on those layouts at commit
-`9acce38` (records in `runs/signoff_pass.rst`), repeated with the same
-figures at `e48d116` on a build folder rebuilt from scratch. The SRAMs have
+Figures come from commit `5c49c00`, built with `make` at its default of 8
+threads, after the size reduction (`runs/size_reduction.rst`). Sign-off
+figures are from the whole `signoff run --record` of each level on those
+layouts (records in `runs/signoff_pass.rst`), made in a second checkout
+without the locked limits beside it. The SRAMs have
 typical-only views, so their timing is an estimate, as is the power of the
 partitions and SRAMs at the top.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS and FF, all modes | WNS +20.2 ps chunker, +22.3 ps hash_lane, +47.4 ps func and mbist top; scan mode +1,552 ps chunker, +1,130 ps hash_lane, +977 ps top (`rst_n` to `desc_valid`) | sign-off `slack` |
-| hold | SS and FF, all modes | +9.7 ps chunker, +9.3 ps hash_lane, +9.1 ps top | sign-off `slack` |
-| hold and setup across levels | flat, SS and FF, all modes | hold +35.4 ps at SS, +9.3 ps at FF; setup +20.0 ps func and mbist, +540.8 ps scan | `make check-flat-timing` |
+| core clock, setup | 943 ps at SS and FF, all modes | WNS +28.8 ps chunker, +16.4 ps hash_lane, +42.1 ps func and mbist top; scan mode +1,570 ps chunker, +1,156 ps hash_lane, +991 ps top (`rst_n` to `desc_valid`) | sign-off `slack` |
+| hold | SS and FF, all modes | +9.0 ps chunker, +9.0 ps hash_lane, +12.4 ps top | sign-off `slack` |
+| hold and setup across levels | flat, SS and FF, all modes | hold +25.9 ps at SS, +5.9 ps at FF; setup +28.7 ps func and mbist, +520.4 ps scan | `make check-flat-timing` |
 | throughput, 16 contexts | 95% of min(8, 0.95 x engines) | 7.745 bytes per cycle, 102% of 7.6 | testbench run `workload` |
 | SHA engines | 8 to 16 in total | 8 (2 per lane) | testbench run `workload` |
 | one context alone | about 0.93 bytes per cycle | 0.932 | testbench run `single` |
-| size | about 118,000 cells, 22 SRAMs | **missed**: 12,554 + 4 x 43,254 + 46,425 = 231,995 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's long buses take 18,444 slew, load, length and setup buffers (`runs/top_buffers.rst`); every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
-| outline | twice as wide as tall | 505.3 x 251.6 um (2.01) | `make check-measures` |
-| utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; 56.6% chunker, 58.7% hash_lane placed and routed | `make check-floorplan`, sign-off `placement` |
+| size | about 118,000 cells, 22 SRAMs | **missed**: 12,631 + 4 x 39,623 + 40,783 = 211,906 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's long buses take 17,051 slew, load, length and setup buffers; every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
+| outline | twice as wide as tall | 495.8 x 247.9 um (2.00) | `make check-measures` |
+| utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; 56.7% chunker, 59.5% hash_lane placed and routed | `make check-floorplan`, sign-off `placement` |
 | channels | at most 12 um | 11.93 um | `make check-floorplan` |
-| SLVT share | at most 25% per level | 4.7% chunker, 9.4% hash_lane, 6.8% top | `make check-measures` |
+| SLVT share | at most 25% per level | 4.9% chunker, 6.3% hash_lane, 9.0% top | `make check-measures` |
 | routing layers | M1 to M6 in partitions, M7 at the top | as set; routing check clean | sign-off `routing` |
-| static IR drop | 1% per partition, 2% at the top | 0.58% chunker, 0.53% hash_lane, 1.93% VDD and 1.70% VSS top | sign-off `ir` |
-| clock slew | ASAP7 limit | 32 ps chunker, 35 ps hash_lane, 35 ps top | sign-off `clocks` |
+| static IR drop | 1% per partition, 2% at the top | 0.76% chunker, 0.63% hash_lane, 1.77% VDD and 1.53% VSS top | sign-off `ir` |
+| clock slew | ASAP7 limit | 32 ps chunker, 33 ps hash_lane, 30 ps top | sign-off `clocks` |
 | test muxes on SRAM pins | at most one 2-input mux | one on every pin of all 22 SRAMs | `make check-measures` |
 | March C- | all 22 macros within 20,000 cycles | 2,579 cycles, all 22 fail bits seen on the final netlists | `make check-mbist MBIST_STAGE=final` |
-| scan chains | at most 350 flops | longest 106 chunker, 245 hash_lane, 321 top; every chain shifts on the final netlists | `make check-scan` |
+| scan chains | at most 350 flops | longest 106 chunker, 243 hash_lane, 321 top; every chain shifts on the final netlists | `make check-scan` |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 97% and 95% chunker, 93% and 95% hash_lane, 87% and 90% top | sign-off `mutants` |
 | marks to the lane | within 10 cycles of the last beat | 9 cycles by construction | doc/partitions.rst |
@@ -66,21 +67,23 @@ partitions and SRAMs at the top.
 ## Sign-off
 
 The project's sign-off is the machine's `signoff` command, configured in
-`signoff/`. Every level has had a whole run on the layouts of the commit above,
-in the main checkout with the locked limits beside it (the top's `levels`
-check found the partitions' runs on the same GDS and RTL):
+`signoff/`. Every level has had a whole run on the layouts of the commit
+above, in a second checkout of it without the locked limits beside it, so
+`lock` was not applicable there and ran apart with `--only lock` in the main
+checkout (the top's `levels` check found the partitions' runs on the same GDS
+and RTL):
 
 | level | verdict | open items |
 |---|---|---|
-| `chunker` | SIGNOFF PASS, 27 checks | none of the command's |
-| `hash_lane` | SIGNOFF PASS, 27 checks | none of the command's |
-| `dedup_top` | SIGNOFF PASS, 29 checks | none of the command's |
+| `chunker` | SIGNOFF PASS, 26 checks | none of the command's |
+| `hash_lane` | SIGNOFF PASS, 26 checks | none of the command's |
+| `dedup_top` | SIGNOFF PASS, 28 checks | none of the command's |
 
 `signoff/pending` holds one row of the project's own, `placed-cells`, for
 the size target above. The command leaves such rows out of its verdict.
 
-The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
-commit `824c94e`, rebuilt every level from the committed files to GDS
+Before the size reduction, the release run, `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of commit `824c94e`, rebuilt every level from the committed files to GDS
 identical to that of the runs above, passed the release bars at every level
 and the own checks, in 88 minutes at 8 threads, as one on `72bc857` had
 done. Its `lock` check was not applicable, since the clone had no locked
@@ -90,30 +93,38 @@ top's new figures in `runs/signoff.csv`.
 
 Checks that the command does not make are the project's own, in
 `scripts/checks` (`make checks`, and `make check-faults`, which breaks a copy
-for each check and expects it to fail). All of them pass on the final
-netlists and the RTL. Flat timing across the levels missed twice on the
+for each check and expects it to fail). `make checks` passes on the final
+netlists and the RTL of the current layouts; `make check-faults` was last
+run before the size reduction. After the size reduction, flat hold at FF
+first missed by 9.9 ps on the ingest inputs, because the top padded the
+reduced lanes' clock pins against an assumed latency; it now pads against
+each partition's measured one and repairs the ingest inputs 30 ps beyond
+their budget (`runs/size_reduction.rst`). Flat timing across the levels missed twice on the
 layouts of `300b34b`, on the top's ports, whose budgets count there from a
 lane register: setup by 37.2 ps from the core reset synchronizer to
 `s_axis_tready`, a false path that the constraints now name, with an
 assertion in the bench that shows it, and hold at FF by 2.3 ps on the
-ingest inputs, which the ECO now repairs 13 ps beyond their budget
+ingest inputs, which the ECO then repaired 13 ps beyond their budget
 (`runs/flat_timing_close.rst`). The four-state reset check failed on the RTL
 alone, which the reset synchronizer's kit flops cured.
 `runs/signoff_pass.rst` gives the sign-off runs and `runs/top_grid.rst` what
 took the top to its first pass.
 
-The RTL is frozen at commit `541b729`. At 52% utilization its synthesized
-cell and SRAM areas give these outlines (the specification, section
-*Outline at RTL freeze*, derives them):
+The RTL is frozen at commit `541b729`. Two changes have come since, each
+with its reason from a report or a failing check: the reset synchronizer's
+stages became kit flops (`5fa2625`), and clock gates and a leaner chaining
+sum took 4,468 cells out of each lane and 4,545 out of the top's own logic
+(`d24b8cb`, for the size miss; `runs/size_reduction.rst`). At 52%
+utilization the synthesized cell and SRAM areas of the current RTL give
+these outlines (the specification, section *Outline at RTL freeze*, derives
+them; at the freeze the lane was 175.770 x 119.880 um and the die
+505.328 x 251.640 um):
 
 | level | cells (um2) | SRAMs (um2) | die, width x height (um) |
 |---|---|---|---|
 | `chunker` | 1,321.0 | 175.6 | 55.728 x 55.890 |
-| `hash_lane` | 5,009.1 | 5,617.9 | 175.770 x 119.880 |
-| `dedup_top` | 3,386.4 | 6,224.4 | 505.328 x 251.640, set by the partitions |
-
-One change has come since, with its reason from a failing check: the reset
-synchronizer's stages became kit flops (`5fa2625`).
+| `hash_lane` | 4,551.5 | 5,617.9 | 171.018 x 117.990 |
+| `dedup_top` | 3,001.0 | 6,224.4 | 495.824 x 247.860, set by the partitions |
 
 ## Building and testing
 
