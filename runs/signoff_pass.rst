@@ -63,7 +63,8 @@ assertions, SLVT 4.9%, 6.3% and 9.0%, one test mux on every SRAM pin, outline
 
    flat timing final with extracted parasitics: PASS setup WNS 28.7 ps (func slow), hold WNS 5.9 ps (func fast), 6 sessions
 
-Neither ``make check-faults`` nor a release run was made on these layouts.
+``make check-faults`` saw every check fail on its broken copy. No release run
+was made on these layouts.
 
 Pass on the layouts of ``2821877``
 ----------------------------------

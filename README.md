@@ -94,8 +94,8 @@ top's new figures in `runs/signoff.csv`.
 Checks that the command does not make are the project's own, in
 `scripts/checks` (`make checks`, and `make check-faults`, which breaks a copy
 for each check and expects it to fail). `make checks` passes on the final
-netlists and the RTL of the current layouts; `make check-faults` was last
-run before the size reduction. After the size reduction, flat hold at FF
+netlists and the RTL of the current layouts, and `make check-faults` saw
+every check fail on its broken copy. After the size reduction, flat hold at FF
 first missed by 9.9 ps on the ingest inputs, because the top padded the
 reduced lanes' clock pins against an assumed latency; it now pads against
 each partition's measured one and repairs the ingest inputs 30 ps beyond
@@ -138,8 +138,8 @@ quiet cycles and reset release) on the RTL and on broken copies, takes
 `hash_lane` through placement, proves that netlist equal to the RTL, runs
 the early sign-off of every level and the floorplan and scan check. The
 top's bench and mutants run beside the other steps. On a clean clone of
-`35891ad` with an empty home folder, `.ci/run` passed all 11 steps in
-1,153 s at 4 threads.
+`2796d7c` with an empty home folder, `.ci/run` passed all 11 steps in
+1,143 s at 4 threads.
 
 `make` builds every level to GDS (`make final-LEVEL`, with the stages
 `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`).
