@@ -63,8 +63,30 @@ assertions, SLVT 4.9%, 6.3% and 9.0%, one test mux on every SRAM pin, outline
 
    flat timing final with extracted parasitics: PASS setup WNS 28.7 ps (func slow), hold WNS 5.9 ps (func fast), 6 sessions
 
-``make check-faults`` saw every check fail on its broken copy. No release run
-was made on these layouts.
+``make check-faults`` saw every check fail on its broken copy.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone of
+``009e445`` (the layouts of ``5c49c00``) with an empty ``build/``, started
+at 09:34 and given the machine beside the trials of
+``runs/crosstalk_cures.rst``. It rebuilt every level to GDS, DEF and final
+netlists byte for byte those that the runs above read (checked by SHA-256),
+and passed the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS chunker: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hash_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS dedup_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's verdict came 86 minutes after the start. The make command was
+stopped before its own checks, which then ran in the clone with ``make
+checks MBIST_STAGE=final`` and passed in 3.4 minutes, with the figures
+above (scan shift longest 106, 243 and 321 flops; MBIST 22 of 22 fail bits
+in 2,579 cycles; flat timing setup +28.7 ps, hold +5.9 ps).
 
 Pass on the layouts of ``2821877``
 ----------------------------------

@@ -234,3 +234,33 @@ Runs
      - 0
      - 40,783
      - 5,345
+   * - crosstalk_cures A
+     - dedup_top
+     - routed, not kept (cures off from placement, flat hold -4.4)
+     - +18.4
+     - 0
+     - +7.0
+     - 0
+     - not run
+     - 29,313
+     - 4,339
+   * - crosstalk_cures B
+     - dedup_top
+     - routed, not kept (cures off from the tree stage, flat hold -6.7)
+     - +13.3
+     - 0
+     - +4.9
+     - 0
+     - not run
+     - 30,556
+     - 4,487
+   * - crosstalk_cures C
+     - dedup_top
+     - routed, not kept (B with ingest hold 40 ps early, flat setup -3.9, hold -6.7)
+     - +3.5
+     - 0
+     - +4.9
+     - 0
+     - not run
+     - 30,561
+     - 4,488

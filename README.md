@@ -23,8 +23,8 @@ descriptor output stage. `make picture-dedup_top` draws it.
 **Every level passes its whole sign-off run (SIGNOFF PASS): `chunker`,
 `hash_lane` and `dedup_top`.** The project's own checks pass too, flat
 timing across the levels included. The release bars (`signoff run
---release`) were last run on a clean clone of `824c94e`, before the size
-reduction, and have not been run on the current layouts. One target is
+--release`) pass at every level too, on a clean clone of `009e445`, whose
+layouts are those of `5c49c00`. One target is
 missed: the design is placed as 211,906 cells against the specification's
 118,000 or so (231,995 before the size reduction). The
 locked cell counts that sign-off's size check reads are twice the
@@ -49,7 +49,7 @@ partitions and SRAMs at the top.
 | throughput, 16 contexts | 95% of min(8, 0.95 x engines) | 7.745 bytes per cycle, 102% of 7.6 | testbench run `workload` |
 | SHA engines | 8 to 16 in total | 8 (2 per lane) | testbench run `workload` |
 | one context alone | about 0.93 bytes per cycle | 0.932 | testbench run `single` |
-| size | about 118,000 cells, 22 SRAMs | **missed**: 12,631 + 4 x 39,623 + 40,783 = 211,906 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's long buses take 17,051 slew, load, length and setup buffers; every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
+| size | about 118,000 cells, 22 SRAMs | **missed**: 12,631 + 4 x 39,623 + 40,783 = 211,906 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's long buses take 17,051 slew, load, length and setup buffers, 10,743 of them the layout tool's crosstalk cures, which no limit asks for; without them the top came to 30,556 cells, but flat hold on the ingest inputs missed by 6.7 ps, so they stay (`runs/crosstalk_cures.rst`); every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
 | outline | twice as wide as tall | 495.8 x 247.9 um (2.00) | `make check-measures` |
 | utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; 56.7% chunker, 59.5% hash_lane placed and routed | `make check-floorplan`, sign-off `placement` |
 | channels | at most 12 um | 11.93 um | `make check-floorplan` |
@@ -82,12 +82,15 @@ and RTL):
 `signoff/pending` holds one row of the project's own, `placed-cells`, for
 the size target above. The command leaves such rows out of its verdict.
 
-Before the size reduction, the release run, `make signoff
-SIGNOFF_ARGS=--release` on a clean clone of commit `824c94e`, rebuilt every level from the committed files to GDS
-identical to that of the runs above, passed the release bars at every level
-and the own checks, in 88 minutes at 8 threads, as one on `72bc857` had
-done. Its `lock` check was not applicable, since the clone had no locked
-limits beside it. An earlier release run, on a clone of `1f79d8c`, failed
+The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+commit `009e445`, rebuilt every level from the committed files to GDS, DEF
+and netlists byte for byte those of the runs above, and passed the release
+bars at every level (27, 27 and 29 checks) in 86 minutes at 8 threads. Its
+own checks were stopped with the make command and run again in the clone
+with `make checks MBIST_STAGE=final`, where all passed
+(`runs/signoff_pass.rst`). The `lock` check was not applicable, since the
+clone had no locked limits beside it. Before the size reduction the same
+run had passed on clones of `824c94e` and `72bc857`. An earlier release run, on a clone of `1f79d8c`, failed
 only the top's `record` check, because that commit did not yet hold the
 top's new figures in `runs/signoff.csv`.
 
