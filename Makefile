@@ -47,8 +47,9 @@ $(LEVELS:%=place-%): place-%: pdn-%
 
 # CLOCK TREE, ROUTING AND FINAL LAYOUT
 $(LEVELS:%=cts-%): cts-%: place-%
-	$(STAGE) --name "cts $*" --dir $(BUILD)/$*/cts --outputs $*.odb $*.def \
-	  --inputs flow/cts.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/place/$*.odb -- \
+	$(STAGE) --name "cts $*" --dir $(BUILD)/$*/cts --outputs $*.odb $*.def $*.chains \
+	  --inputs flow/cts.tcl flow/scan_order.tcl $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/place/$*.odb \
+	    $(BUILD)/$*/place/$*.chains -- \
 	  $(RUN_PNR) flow/cts.tcl
 
 $(LEVELS:%=route-%): route-%: cts-%
@@ -105,7 +106,7 @@ handoff: $(LEVELS:%=final-%) $(LEVELS:%=abstract-%)
 	for level in $(LEVELS); do \
 	  mkdir -p $(BUILD)/handoff/$$level/sdc/$$level && \
 	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
-	    $(BUILD)/$$level/final/$$level.def $(BUILD)/$$level/place/$$level.chains $(BUILD)/handoff/$$level/ && \
+	    $(BUILD)/$$level/final/$$level.def $(BUILD)/$$level/cts/$$level.chains $(BUILD)/handoff/$$level/ && \
 	  cp constraints/*.tcl $(BUILD)/handoff/$$level/sdc/ && \
 	  cp constraints/$$level/*.sdc $(BUILD)/handoff/$$level/sdc/$$level/ || exit 1; \
 	done
@@ -115,11 +116,11 @@ handoff: $(LEVELS:%=final-%) $(LEVELS:%=abstract-%)
 	done
 
 # SCAN CHAIN LISTS
-# The placement stage's chain lists (order, clock and flop of every chain
+# The tree stage's chain lists (order, clock and flop of every chain
 # position), copied into scan/ for the tester's test-mode description.
-scan-lists: $(LEVELS:%=place-%)
+scan-lists: $(LEVELS:%=cts-%)
 	mkdir -p scan
-	for level in $(LEVELS); do cp $(BUILD)/$$level/place/$$level.chains scan/ || exit 1; done
+	for level in $(LEVELS); do cp $(BUILD)/$$level/cts/$$level.chains scan/ || exit 1; done
 
 # PICTURES
 pictures: $(LEVELS:%=picture-%)

@@ -170,6 +170,7 @@ if {[info exists crossing_delay_pins]} {
 }
 report_clock_latency
 report_clock_skew
+source flow/scan_order.tcl
 
 # REPAIR AGAINST THE TREE
 # Shift paths get hold repair too, so scan_en is left free as in the scan mode.

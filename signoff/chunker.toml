@@ -58,4 +58,4 @@ model = ["macros/fakeram7_64x256.sv", "macros/sram_model.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement and ordered along the clock tree once it is built"

@@ -137,7 +137,7 @@ def read_chain_list(path):
 
 # The chain list of each level must hold the same flops in the same order as
 # the traced chain, segment by segment where a chain crosses a partition.
-def list_faults(design, build, traced):
+def list_faults(design, build, traced, list_stage):
     lists = {}
     faults = []
     seen = {}
@@ -151,7 +151,7 @@ def list_faults(design, build, traced):
         for path, members in segments:
             level = design.module_at(path)
             if level not in lists:
-                lists[level] = read_chain_list(os.path.join(build, level, "place", f"{level}.chains"))
+                lists[level] = read_chain_list(os.path.join(build, level, list_stage, f"{level}.chains"))
             chains = lists[level]
             if path:
                 matches = [local for local, names in chains.items() if names == tuple(members)]
@@ -233,7 +233,7 @@ def measure_chain(chain, stream, outputs, load):
     return None, None
 
 
-def structure_faults(design, build):
+def structure_faults(design, build, list_stage):
     faults = []
     traced = {}
     for index in range(len(design.modules[design.top].bits("scan_in"))):
@@ -247,7 +247,7 @@ def structure_faults(design, build):
         faults.append(f"{len(loose)} scan flops are in no chain, such as {'/'.join(loose[0])}")
     enables, enable_errors = enable_faults(design)
     faults += enable_errors[:10]
-    faults += list_faults(design, build, traced)
+    faults += list_faults(design, build, traced, list_stage)
     return traced, faults, f"{len(flops)} scan flops, {enables} scan enables"
 
 
@@ -274,7 +274,10 @@ def shift(args, level, design, load):
 
 def check_level(args, level):
     design = load_design(args.build, level, args.stage)
-    traced, faults, structure = structure_faults(design, args.build)
+    # The chains are stitched in placement and ordered along the clock tree in
+    # the tree stage, so netlists from the tree stage on follow the later list.
+    list_stage = "place" if args.stage == "place" else "cts"
+    traced, faults, structure = structure_faults(design, args.build, list_stage)
     load = max([CHAIN_LIMIT] + [len(flops) for flops, _ in traced.values()]) + COMPARED_BITS
     streams, outputs = shift(args, level, design, load)
 
