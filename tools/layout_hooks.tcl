@@ -6,3 +6,13 @@
 proc wire_estimates {} {
   set_extraction_rules_file $::platform/rcx_patterns.rules
 }
+
+# CROSSTALK CURES
+# laypnr's repair also buffers nets into and over hardened blocks, and resets,
+# for sharper edges against switching neighbours (RSZ-9972), which no limit of
+# sign-off asks for. At the top its tree stage put 10,743 buffers into 8,377
+# such nets. The setting is kept in the database, so the stages after the one
+# that calls this keep it (flow/setup.tcl, crosstalk_cures).
+proc crosstalk_cures_off {} {
+  set_signoff_parts -noise_cures 0
+}
