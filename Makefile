@@ -65,7 +65,7 @@ RECOVERY_COMMAND = && for mode in func scan mbist; do env HOLD_MODE=\$$mode $(RU
 
 $(LEVELS:%=eco-%): eco-%: route-%
 	$(STAGE) --name "eco $*" --dir $(BUILD)/$*/eco --outputs $*.odb $*.def \
-	  --inputs flow/eco.tcl flow/eco_scan.tcl $(RECOVERY_$*) $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/route/$*.odb -- \
+	  --inputs flow/eco.tcl flow/eco_scan.tcl flow/flat_reference.tcl $(RECOVERY_$*) $(LEVEL_SETUP) $(BLOCK_VIEWS_$*) $(BUILD)/$*/route/$*.odb -- \
 	  sh -c "$(RUN_PNR) flow/eco.tcl && $(RUN_PNR) flow/eco_scan.tcl$(if $(RECOVERY_$*), $(RECOVERY_COMMAND))"
 
 # The SRAMs have no layout in the kit and stay empty cells in the GDS.
@@ -82,14 +82,15 @@ $(LEVELS:%=final-%): final-%: eco-%
 # abstract and views are for the chip that places it.
 $(LEVELS:%=abstract-%): abstract-%: final-%
 	$(STAGE) --name "abstract $*" --dir $(BUILD)/$*/abstract \
-	  --outputs $*.lef $*_slow.lib $*_typical.lib $*_fast.lib $*_slow.latency \
+	  --outputs $*.lef $*_slow.lib $*_typical.lib $*_fast.lib $*_slow.latency $*_fast.latency $*.registers \
 	  --inputs flow/abstract.tcl $(LEVEL_SETUP) $(BUILD)/$*/final/$*.odb -- \
 	  sh -c "for corner in slow typical fast; do \
 	    env CORNER=\$$corner $(RUN_PNR) flow/abstract.tcl > $(BUILD)/$*/abstract/\$$corner.log 2>&1 || exit 1; done"
 
 BLOCK_VIEWS_dedup_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef \
   $(foreach corner,slow typical fast,$(BUILD)/$(partition)/abstract/$(partition)_$(corner).lib) \
-  $(BUILD)/$(partition)/abstract/$(partition)_slow.latency)
+  $(BUILD)/$(partition)/abstract/$(partition)_slow.latency $(BUILD)/$(partition)/abstract/$(partition)_fast.latency \
+  $(BUILD)/$(partition)/abstract/$(partition).registers)
 BLOCK_LAYOUTS_dedup_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/$(partition).gds)
 floorplan-dedup_top pdn-dedup_top place-dedup_top: $(PARTITIONS:%=abstract-%)
 

@@ -27,7 +27,8 @@ set inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tid[*] s_axis_tlast 
 if {$mode eq "scan"} {
   port_budget clk [expr {0.5 * $core_period}] $inputs [get_ports s_axis_tready]
 } else {
-  port_budget clk 613 $inputs [get_ports s_axis_tready]
+  set ingest_budget 613
+  port_budget clk $ingest_budget $inputs [get_ports s_axis_tready]
 }
 
 # DESCRIPTORS, EAST

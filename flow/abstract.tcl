@@ -35,4 +35,15 @@ set latency [mean_clock_arrival clk]
 set output [open $stage_dir/${level}_$corner.latency w]
 puts $output [format %.1f $latency]
 close $output
-puts [format "ABSTRACT %s: %s view, mean clock arrival %.1f ps" $level $corner $latency]
+
+# The top weighs the partition's latency by its registers in the flat mean.
+set registers 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {![get_property [$pin instance] is_macro]} {
+    incr registers
+  }
+}
+set output [open $stage_dir/$level.registers w]
+puts $output $registers
+close $output
+puts [format "ABSTRACT %s: %s view, mean clock arrival %.1f ps, %d registers" $level $corner $latency $registers]

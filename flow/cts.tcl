@@ -3,6 +3,7 @@ source flow/setup.tcl
 
 read_libraries {slow fast}
 read_db $build/$level/place/$level.odb
+crosstalk_cures
 read_constraints
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

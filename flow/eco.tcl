@@ -1,5 +1,6 @@
 set stage eco
 source flow/setup.tcl
+source flow/flat_reference.tcl
 
 open_after_tree route
 set block [ord::get_db_block]
@@ -7,17 +8,13 @@ set block [ord::get_db_block]
 # The port budgets count from the mean clock arrival, which the extracted
 # wires move by several ps, so the constraints are read again after each
 # extraction, as sign-off reads them.
-# Inputs named in input_hold_extra are repaired against an earlier minimum
-# input delay than their budget.
+# Inputs named in flat_reference_ports are timed against the flat reference
+# as well (FLAT REFERENCE below).
 proc read_timing {} {
   extract_layout
   read_constraints
   free_scan_enable
-  if {[info exists ::input_hold_extra]} {
-    dict for {ports extra} $::input_hold_extra {
-      set_input_delay {*}[at_mean_arrival clk] -min [expr {-$extra}] -add_delay [get_ports $ports]
-    }
-  }
+  flat_reference_budgets
 }
 
 proc misses {} {
@@ -37,19 +34,6 @@ proc misses {} {
 # hold there at the fast corner. Each partition's clock pin gets the number of
 # delay cells nearest to what its pin latency plus the partition's own mean
 # latency lacks of the top's mean at the slow corner.
-proc pin_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
-  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-    utl::error FLW 80 "no clock arrival at $pin"
-  }
-  return [expr {($early + $late) / 2}]
-}
-proc partition_latency {master} {
-  set input [open $::build/$master/abstract/${master}_slow.latency]
-  set latency [string trim [read $input]]
-  close $input
-  return $latency
-}
 set padding {}
 if {[info exists padded_partitions]} {
   read_timing
@@ -68,8 +52,13 @@ if {[info exists padded_partitions]} {
     }
   }
 }
-if {[dict size $padding] || [misses]} {
+set stripped [flat_reference_hold_buffers]
+if {[dict size $padding] || [llength $stripped] || [misses]} {
   eco_round {
+    if {[llength $stripped]} {
+      remove_named_buffers $stripped
+      puts [format "ECO %s: %d hold buffers behind the flat-reference inputs taken out" $level [llength $stripped]]
+    }
     set step 0
     dict for {pin cells} $padding {
       for {set cell 0} {$cell < $cells} {incr cell} {
@@ -81,6 +70,10 @@ if {[dict size $padding] || [misses]} {
     if {$step} {
       detailed_placement
     }
+    # The flat reference moves with the padding.
+    read_constraints
+    free_scan_enable
+    flat_reference_budgets
     repair_electrical
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin

@@ -1,5 +1,6 @@
 set stage eco
 source flow/setup.tcl
+source flow/flat_reference.tcl
 
 open_after_tree eco
 set block [ord::get_db_block]
@@ -64,9 +65,10 @@ foreach name [array names driver] {
 
 set removed {}
 set kept_at_ports 0
+set flat_reference_buffers [flat_reference_hold_buffers]
 foreach entry [lsort -real -index 1 $order] {
   set name [lindex $entry 0]
-  if {[fed_from_port $name]} {
+  if {[fed_from_port $name] || $name in $flat_reference_buffers} {
     incr kept_at_ports
     continue
   }
@@ -102,22 +104,10 @@ puts [format "RECOVERY %s: %d of %d hold buffers taken out, %d fed from ports ke
   $level [llength $removed] [array size driver] $kept_at_ports]
 
 # REMOVAL AND ROUTING
-# Every net that loses a buffer is routed again from its global route.
 if {[llength $removed]} {
   extract_layout
   eco_round {
-    set touched {}
-    foreach name $removed {
-      set inst [$block findInst $name]
-      lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
-    }
-    remove_buffers {*}[lmap name $removed {get_cells $name}]
-    foreach name [lsort -unique $touched] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    remove_named_buffers $removed
     repair_electrical
   } $stage_dir/drc_recovery.rpt
 }

@@ -23,6 +23,20 @@ proc follow_extraction {} {
   }
 }
 
+# CROSSTALK CURES
+# The layout tool's repair also buffers nets against crosstalk on its own,
+# which no limit asks for. Levels that set crosstalk_cures to 0 turn that off
+# through the hook, and the database keeps the setting for later stages.
+proc crosstalk_cures {} {
+  if {![info exists ::crosstalk_cures] || $::crosstalk_cures} {
+    return
+  }
+  if {![llength [info procs crosstalk_cures_off]]} {
+    utl::error FLW 44 "$::level sets crosstalk_cures to 0, and the layout hooks cannot turn them off"
+  }
+  crosstalk_cures_off
+}
+
 # LIBRARIES
 set cell_groups {AO INVBUF OA SEQ SIMPLE}
 set threshold_flavors {RVT LVT SLVT}
@@ -268,6 +282,27 @@ proc eco_round {edits drc_report} {
   filler_placement $::fill_cells
   global_connect
   detailed_route -output_drc $drc_report -verbose 1
+}
+
+# Inside an ECO round: buffers taken out by name, and every net that loses one
+# routed again from its global route. An empty list takes out nothing.
+proc remove_named_buffers {names} {
+  if {![llength $names]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set touched {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  }
+  remove_buffers {*}[lmap name $names {get_cells $name}]
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 
 # The database is written before extraction, which drops the router's patches.

@@ -119,16 +119,26 @@ set padded_partitions {hash_lane chunker}
 set partition_pad_step 23.0
 set eco_setup_margin 15.0
 
-# INGEST INPUT HOLD
+# INGEST INPUTS
 # Flat timing counts the ingest inputs' budgets from the register nearest the
-# mean over every level's registers, a lane's, and read their hold 15 ps worse
-# at the fast corner than the top's own timing did, and 26 ps worse once the
-# lanes' clock pins took two delay cells each. The ECO stage repairs their
-# hold against an input 30 ps earlier than the budget.
-set input_hold_extra {s_axis_* 30.0}
+# mean over every level's registers, a lane's, which parts from the top's own
+# reference by a different amount at each corner. The ECO stage times them
+# against both references (flow/flat_reference.tcl), with the budget that the
+# constraints keep in ingest_budget. With guards of 5 ps flat timing read their
+# hold at +5.9 ps, 4 ps short of what the ECO had aimed at, so the hold guard
+# is 10 ps.
+set flat_reference_ports {s_axis_* ingest_budget}
+set flat_hold_guard 10.0
+set flat_setup_guard 5.0
 
 # ROUTING LIMITS
 # The worst ends on global routes are the SRAM inputs behind the BIST select
 # tree, which the func constraints time at the core period. The ECO stage
 # repairs them on extracted wires, so detailed routing starts further out.
 set route_slack_floor -80.0
+
+# CROSSTALK CURES
+# From the tree stage on, the layout tool buffers no nets against crosstalk on
+# its own (flow/setup.tcl). Those cures had put 10,743 buffers into the
+# top's long buses, which no limit asks for.
+set crosstalk_cures 0
