@@ -3,11 +3,12 @@
 # between two flops on different branches of the tree has the whole branch
 # below their common buffer outside the common clock path, so the early and
 # late derates each count on it, and such hops took nearly all of the hold
-# buffers on the chains (on the lane, 2,135 of 2,204 sat on hops whose flops
-# met only five or six stages up the tree, and hops between flops of one leaf
-# took none). Each chain keeps its flops, its first and its last flop, and
-# takes the others in the order of the tree: by the buffers and gates above
-# them from the root down, and by the stitched order within a leaf.
+# buffers on the chains (on the lane, 2,141 of 2,204 sat on hops whose flops
+# met five to seven stages up the tree, under different clock gates, and hops
+# between flops of one leaf took none). Each chain keeps its flops, its first
+# and its last flop, and takes the others in the order of the tree: by the
+# buffers and gates above them from the root down, and by the stitched order
+# within a leaf.
 
 # The instances above a flop's clock pin, from the clock port down.
 proc clock_ancestry {inst} {
