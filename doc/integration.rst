@@ -137,8 +137,8 @@ Test
 
 The chain lists (chain, position, clock and flop of every scan position, in
 shift order from ``scan_in``) are in ``scan/LEVEL.chains``, written by the
-scan stitching of the placement stage and copied there by
-``make scan-lists``. The top's chains 136 to 156 are listed in
+scan stitching of the placement stage, put in the order of the clock tree
+by the tree stage, and copied there by ``make scan-lists``. The top's chains 136 to 156 are listed in
 ``scan/dedup_top.chains`` and the partitions' chains, in each partition's own
 numbering, in ``scan/chunker.chains`` and ``scan/hash_lane.chains``. The
 top's ports 0 to 7 carry the chunker's chains 0 to 7, and ports 8 + 32 n to

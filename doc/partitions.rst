@@ -316,7 +316,7 @@ BIST and test ports (every partition)
    * - ``scan_in``
      - in
      - 8 (chunker), 32 (lane)
-     - chain inputs, stitched after the first global placement
+     - chain inputs, stitched after the first global placement and ordered along the clock tree
    * - ``scan_out``
      - out
      - 8 (chunker), 32 (lane)

@@ -511,8 +511,15 @@ flops each.
 
 The 157 chains come out to ``scan_in`` and ``scan_out`` on the south edge.
 Scan ports stand in the RTL with outputs tied low, and the flow stitches them
-by location after the first global placement. ``scan_en`` reaches every level
-unflopped, as a buffered tree timed in scan mode. The flow builds that tree
+by location after the first global placement. Once the clock tree is built,
+each chain keeps its flops, its first and its last, and takes the others in
+the order of the tree, so that a shift hop mostly joins two flops of one leaf
+buffer (``flow/scan_order.tcl``). A hop between distant branches has the whole
+branch below their common buffer outside the common clock path, where the
+early and late derates both count, and on the lane such hops, under different
+clock gates, had taken 2,141 of the 2,204 hold buffers on its chains.
+``scan_en`` reaches every level unflopped, as a buffered tree timed in scan
+mode. The flow builds that tree
 itself once the flops are placed (``flow/fanout_tree.tcl``): the loads are
 halved across their longer extent until each group fits one buffer (16 flops
 on a leaf, 4 buffers on each buffer above, stronger cells towards the root),

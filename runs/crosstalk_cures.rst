@@ -153,3 +153,11 @@ buffers out needs the ECO stage to repair the ingest inputs against the
 flat reference at both corners (the lanes' mean latency at FF as well as
 SS from their abstract stage, and the port-fed hold buffers of the tree
 and routing stages taken out before the repair). That was not tried.
+
+Later
+-----
+
+That step was taken in commit ``56ecb29``, after the scan chains had been
+ordered along the clock tree, and the top now runs without these buffers:
+28,968 cells, with flat hold at +10.0 ps at the fast corner (run record
+*Second size reduction*).

@@ -264,3 +264,73 @@ Runs
      - not run
      - 30,561
      - 4,488
+   * - second_size_reduction
+     - chunker
+     - sign-off PASS (chains ordered along the tree)
+     - +24.7
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 12,679
+     - 1,440
+   * - second_size_reduction
+     - hash_lane
+     - sign-off PASS (chains ordered along the tree)
+     - +16.2
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 37,670
+     - 5,784
+   * - second_size_reduction A
+     - dedup_top
+     - routed, flow figures only (chains ordered, crosstalk cures on)
+     - +14.4
+     - 0
+     - +15.2
+     - 0
+     - not run
+     - 40,408
+     - 5,351
+   * - second_size_reduction B
+     - dedup_top
+     - routed, trial (cures off, ingest padded against the flat reference, guards 5 ps; flat hold +5.9)
+     - +54.7
+     - 0
+     - +11.0
+     - 0
+     - not run
+     - 28,968
+     - 4,395
+   * - second_size_reduction
+     - dedup_top
+     - sign-off PASS, flat timing met (hold guard 10 ps)
+     - +45.4
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 28,968
+     - 4,396
+   * - second_size_reduction C
+     - dedup_top
+     - routed, not kept (registers holding their complement; lost port buffer at desc_ready)
+     - +51.3 (flow)
+     - 0
+     - +10.3 (flow)
+     - 0
+     - not run
+     - 27,236
+     - 4,289
+   * - second_size_reduction D
+     - dedup_top
+     - routed, not kept (C with the port buffer put back in the ECO)
+     - -16.8 (flow)
+     - -556.6 (flow)
+     - +10.5 (flow)
+     - 0
+     - not run
+     - 31,027
+     - 4,660

@@ -23,43 +23,45 @@ descriptor output stage. `make picture-dedup_top` draws it.
 **Every level passes its whole sign-off run (SIGNOFF PASS): `chunker`,
 `hash_lane` and `dedup_top`.** The project's own checks pass too, flat
 timing across the levels included. The release bars (`signoff run
---release`) pass at every level too, on a clean clone of `009e445`, whose
-layouts are those of `5c49c00`. One target is
-missed: the design is placed as 211,906 cells against the specification's
-118,000 or so (231,995 before the size reduction). The
+--release`) passed at every level on a clean clone of `009e445`, whose
+layouts were those of `5c49c00`, before the second size reduction; they
+have not been run on the current layouts. One target is
+missed: the design is placed as 192,327 cells against the specification's
+118,000 or so (211,906 before the second size reduction and 231,995 before
+the first). The
 locked cell counts that sign-off's size check reads are twice the
 specification's estimates, so the check passes, and `signoff/pending` lists
 the miss as a row of the project's own (`placed-cells`).
 
 ## Targets
 
-Figures come from commit `5c49c00`, built with `make` at its default of 8
-threads, after the size reduction (`runs/size_reduction.rst`). Sign-off
-figures are from the whole `signoff run --record` of each level on those
-layouts (records in `runs/signoff_pass.rst`), made in a second checkout
-without the locked limits beside it. The SRAMs have
+Figures come from commit `56ecb29`, built with `make` at its default of 8
+threads, after the second size reduction (`runs/second_size_reduction.rst`),
+whose partitions' layouts are those of `c89dee3`. Sign-off figures are from
+the whole `signoff run --record` of each level on those layouts, in the main
+checkout (records in `runs/second_size_reduction.rst`). The SRAMs have
 typical-only views, so their timing is an estimate, as is the power of the
 partitions and SRAMs at the top.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS and FF, all modes | WNS +28.8 ps chunker, +16.4 ps hash_lane, +42.1 ps func and mbist top; scan mode +1,570 ps chunker, +1,156 ps hash_lane, +991 ps top (`rst_n` to `desc_valid`) | sign-off `slack` |
-| hold | SS and FF, all modes | +9.0 ps chunker, +9.0 ps hash_lane, +12.4 ps top | sign-off `slack` |
-| hold and setup across levels | flat, SS and FF, all modes | hold +25.9 ps at SS, +5.9 ps at FF; setup +28.7 ps func and mbist, +520.4 ps scan | `make check-flat-timing` |
+| core clock, setup | 943 ps at SS and FF, all modes | WNS +24.7 ps chunker, +16.2 ps hash_lane, +45.4 ps func and mbist top; scan mode +1,550 ps chunker, +1,145 ps hash_lane, +1,139 ps top (`scan_en` to a clock gate) | sign-off `slack` |
+| hold | SS and FF, all modes | +11.5 ps chunker, +11.2 ps hash_lane, +14.1 ps top | sign-off `slack` |
+| hold and setup across levels | flat, SS and FF, all modes | hold +35.1 ps at SS, +10.0 ps at FF; setup +23.7 ps func and mbist, +462.3 ps scan | `make check-flat-timing` |
 | throughput, 16 contexts | 95% of min(8, 0.95 x engines) | 7.745 bytes per cycle, 102% of 7.6 | testbench run `workload` |
 | SHA engines | 8 to 16 in total | 8 (2 per lane) | testbench run `workload` |
 | one context alone | about 0.93 bytes per cycle | 0.932 | testbench run `single` |
-| size | about 118,000 cells, 22 SRAMs | **missed**: 12,631 + 4 x 39,623 + 40,783 = 211,906 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, and the top's long buses take 17,051 slew, load, length and setup buffers, 10,743 of them the layout tool's crosstalk cures, which no limit asks for; without them the top came to 30,556 cells, but flat hold on the ingest inputs missed by 6.7 ps, so they stay (`runs/crosstalk_cures.rst`); every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
+| size | about 118,000 cells, 22 SRAMs | **missed**: 12,679 + 4 x 37,670 + 28,968 = 192,327 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, nearly a quarter of the synthesized cells are inverters behind scan flops that have an inverted output only, and the lane carries 4,811 setup and 1,752 hold buffers; scan chains ordered along the clock tree and the top without the layout tool's crosstalk buffers took 19,579 cells out (`runs/second_size_reduction.rst`); every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
 | outline | twice as wide as tall | 495.8 x 247.9 um (2.00) | `make check-measures` |
-| utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; 56.7% chunker, 59.5% hash_lane placed and routed | `make check-floorplan`, sign-off `placement` |
+| utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; cells and SRAMs over the core after routing 56.1% chunker, 58.3% hash_lane | `make check-floorplan`, sign-off's cell and core areas |
 | channels | at most 12 um | 11.93 um | `make check-floorplan` |
-| SLVT share | at most 25% per level | 4.9% chunker, 6.3% hash_lane, 9.0% top | `make check-measures` |
+| SLVT share | at most 25% per level | 4.4% chunker, 7.1% hash_lane, 0.8% top | `make check-measures` |
 | routing layers | M1 to M6 in partitions, M7 at the top | as set; routing check clean | sign-off `routing` |
-| static IR drop | 1% per partition, 2% at the top | 0.76% chunker, 0.63% hash_lane, 1.77% VDD and 1.53% VSS top | sign-off `ir` |
-| clock slew | ASAP7 limit | 32 ps chunker, 33 ps hash_lane, 30 ps top | sign-off `clocks` |
+| static IR drop | 1% per partition, 2% at the top | 0.71% chunker, 0.60% hash_lane, 1.77% VDD and 1.54% VSS top | sign-off `ir` |
+| clock slew | ASAP7 limit | 32 ps chunker, 35 ps hash_lane, 33 ps top | sign-off `clocks` |
 | test muxes on SRAM pins | at most one 2-input mux | one on every pin of all 22 SRAMs | `make check-measures` |
 | March C- | all 22 macros within 20,000 cycles | 2,579 cycles, all 22 fail bits seen on the final netlists | `make check-mbist MBIST_STAGE=final` |
-| scan chains | at most 350 flops | longest 106 chunker, 243 hash_lane, 321 top; every chain shifts on the final netlists | `make check-scan` |
+| scan chains | at most 350 flops | longest 106 chunker, 243 hash_lane, 321 top, ordered along the clock tree; every chain shifts on the final netlists | `make check-scan` |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 97% and 95% chunker, 93% and 95% hash_lane, 87% and 90% top | sign-off `mutants` |
 | marks to the lane | within 10 cycles of the last beat | 9 cycles by construction | doc/partitions.rst |
@@ -67,23 +69,21 @@ partitions and SRAMs at the top.
 ## Sign-off
 
 The project's sign-off is the machine's `signoff` command, configured in
-`signoff/`. Every level has had a whole run on the layouts of the commit
-above, in a second checkout of it without the locked limits beside it, so
-`lock` was not applicable there and ran apart with `--only lock` in the main
-checkout (the top's `levels` check found the partitions' runs on the same GDS
-and RTL):
+`signoff/`. Every level has had a whole run with `--record` on the layouts
+of the commit above, in the main checkout, `lock` included (the top's
+`levels` check found the partitions' runs on the same GDS and RTL):
 
 | level | verdict | open items |
 |---|---|---|
-| `chunker` | SIGNOFF PASS, 26 checks | none of the command's |
-| `hash_lane` | SIGNOFF PASS, 26 checks | none of the command's |
-| `dedup_top` | SIGNOFF PASS, 28 checks | none of the command's |
+| `chunker` | SIGNOFF PASS, 27 checks | none of the command's |
+| `hash_lane` | SIGNOFF PASS, 27 checks | none of the command's |
+| `dedup_top` | SIGNOFF PASS, 29 checks | none of the command's |
 
 `signoff/pending` holds one row of the project's own, `placed-cells`, for
 the size target above. The command leaves such rows out of its verdict.
 
-The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
-commit `009e445`, rebuilt every level from the committed files to GDS, DEF
+The last release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+commit `009e445` (before the second size reduction), rebuilt every level from the committed files to GDS, DEF
 and netlists byte for byte those of the runs above, and passed the release
 bars at every level (27, 27 and 29 checks) in 86 minutes at 8 threads. Its
 own checks were stopped with the make command and run again in the clone
@@ -101,8 +101,11 @@ netlists and the RTL of the current layouts, and `make check-faults` saw
 every check fail on its broken copy. After the size reduction, flat hold at FF
 first missed by 9.9 ps on the ingest inputs, because the top padded the
 reduced lanes' clock pins against an assumed latency; it now pads against
-each partition's measured one and repairs the ingest inputs 30 ps beyond
-their budget (`runs/size_reduction.rst`). Flat timing across the levels missed twice on the
+each partition's measured one (`runs/size_reduction.rst`). Without the
+layout tool's crosstalk buffers the ingest inputs missed flat hold by 6.7 ps
+(`runs/crosstalk_cures.rst`); the top's ECO now pads them from scratch
+against the flat reference at both corners, and flat hold reads +10.0 ps
+(`runs/second_size_reduction.rst`). Flat timing across the levels missed twice on the
 layouts of `300b34b`, on the top's ports, whose budgets count there from a
 lane register: setup by 37.2 ps from the core reset synchronizer to
 `s_axis_tready`, a false path that the constraints now name, with an
