@@ -236,6 +236,26 @@ Flat hold at the slow corner was +35.1 ps, and scan-mode setup +462.3 ps.
 ``make check-faults`` saw every check fail on its broken copy, and ``make
 check-floorplan`` passed at every level.
 
+Release run
+~~~~~~~~~~~
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone of
+``ccb1897`` with an empty ``build/``, started at 17:23 beside a CI run on
+another clone, rebuilt every level to GDS byte for byte that of the main
+checkout (checked by MD5) and passed in 93 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS chunker: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hash_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS dedup_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat timing final with extracted parasitics: PASS setup WNS 23.7 ps (func slow), hold WNS 10.0 ps (func fast), 6 sessions
+
+The partitions' ``record`` checks passed too (23 of 23 items each), and
+every own check that ``make signoff`` runs after the sign-off passed with
+the figures above. The CI run on the clone passed all 11 steps in 1,457 s.
+
 Inverters behind the scan flops: tried and not kept
 ---------------------------------------------------
 

@@ -23,9 +23,8 @@ descriptor output stage. `make picture-dedup_top` draws it.
 **Every level passes its whole sign-off run (SIGNOFF PASS): `chunker`,
 `hash_lane` and `dedup_top`.** The project's own checks pass too, flat
 timing across the levels included. The release bars (`signoff run
---release`) passed at every level on a clean clone of `009e445`, whose
-layouts were those of `5c49c00`, before the second size reduction; they
-have not been run on the current layouts. One target is
+--release`) pass at every level too, on a clean clone of `ccb1897`, whose
+layouts are those of `56ecb29`. One target is
 missed: the design is placed as 192,327 cells against the specification's
 118,000 or so (211,906 before the second size reduction and 231,995 before
 the first). The
@@ -82,17 +81,18 @@ of the commit above, in the main checkout, `lock` included (the top's
 `signoff/pending` holds one row of the project's own, `placed-cells`, for
 the size target above. The command leaves such rows out of its verdict.
 
-The last release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
-commit `009e445` (before the second size reduction), rebuilt every level from the committed files to GDS, DEF
-and netlists byte for byte those of the runs above, and passed the release
-bars at every level (27, 27 and 29 checks) in 86 minutes at 8 threads. Its
-own checks were stopped with the make command and run again in the clone
-with `make checks MBIST_STAGE=final`, where all passed
-(`runs/signoff_pass.rst`). The `lock` check was not applicable, since the
-clone had no locked limits beside it. Before the size reduction the same
-run had passed on clones of `824c94e` and `72bc857`. An earlier release run, on a clone of `1f79d8c`, failed
-only the top's `record` check, because that commit did not yet hold the
-top's new figures in `runs/signoff.csv`.
+The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+commit `ccb1897` with an empty build folder, rebuilt every level from the
+committed files to GDS byte for byte that of the main checkout (checked by
+MD5), passed the release bars at every level (27, 27 and 29 checks, the
+`record` check included) and then every own check, in 93 minutes at 8
+threads, beside a CI run for its first 25 minutes
+(`runs/second_size_reduction.rst`). The `lock` check was not applicable,
+since the clone had no locked limits beside it. Before the second size
+reduction the same run had passed on clones of `009e445`, `824c94e` and
+`72bc857`. An earlier release run, on a clone of `1f79d8c`, failed only the
+top's `record` check, because that commit did not yet hold the top's new
+figures in `runs/signoff.csv`.
 
 Checks that the command does not make are the project's own, in
 `scripts/checks` (`make checks`, and `make check-faults`, which breaks a copy
