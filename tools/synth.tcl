@@ -43,7 +43,11 @@ read_sdc -read_dir /opt/signoff -read_dir [file join $root constraints] [file jo
 set_clock_latency 0 [all_clocks]
 
 # BUILD
-synthesize -stages [file join $out stages]
+# High effort builds at medium too and keeps the better. On the lane it gave
+# 28,737 cells against 29,828 at medium, with the worst ideal-clock slack at
+# -57.9 ps against -79.6, and the placed lane came out 1,474 cells smaller;
+# maximum effort and four tries gave the same netlist.
+synthesize -effort high -stages [file join $out stages]
 report_results
 report_estimate > [file join $out estimate.txt]
 report_cell_usage -flat > [file join $out usage.txt]
