@@ -18,14 +18,15 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers once the tree is
-# built, and from the clock's edge before that.
+# built, and from the clock's edge before that. An input's data changes no
+# earlier than the given earliest delay after that arrival.
 source /opt/signoff/sdc.tcl
 
-proc port_budget {clock budget inputs outputs} {
+proc port_budget {clock budget inputs outputs {earliest 0}} {
   set arrival [at_mean_arrival $clock]
   if {[llength $inputs]} {
     set_input_delay {*}$arrival -max $budget $inputs -add_delay
-    set_input_delay {*}$arrival -min 0 $inputs -add_delay
+    set_input_delay {*}$arrival -min $earliest $inputs -add_delay
   }
   if {[llength $outputs]} {
     set_output_delay {*}$arrival -max $budget $outputs -add_delay

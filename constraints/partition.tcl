@@ -24,14 +24,35 @@ source [file join [file dirname [info script]] common.tcl]
 # PORTS
 # Every other port meets a pin flop on both sides, so the partition keeps 30%
 # of the period inside and the top gets the rest.
+#
+# The top drives each input but rst_n and scan_in from one of its registers,
+# with no logic between, and balances its tree to the partitions' mean clock
+# arrival. The partition pads its input paths for hold from 45 ps after that
+# arrival, somewhat less than a scan flop's clock to output and the inverter
+# after it take at the fast corner (58 ps on the path read in the run record
+# Third size reduction); the top pads any input whose data would come
+# earlier, because its own timing reads each partition's timing view, and
+# flat timing across the levels checks both sides together. Padded from the
+# mean itself, the lane held 1,574 hold buffers behind its inputs, and flat
+# timing then found at least 66 ps of hold slack on each. rst_n and scan_in can
+# come from the top's ports in scan mode, and keep the mean itself.
+set early_inputs {}
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ni $held} {
+  set name [get_name $port]
+  if {$name in $held} {
+    continue
+  } elseif {$name eq "rst_n" || [string match scan_in* $name]} {
+    lappend early_inputs $port
+  } else {
     lappend inputs $port
   }
 }
+set pin_flop_earliest 45
 if {$mode eq "scan"} {
-  port_budget clk [expr {0.5 * $period}] $inputs [all_outputs]
+  set budget [expr {0.5 * $period}]
 } else {
-  port_budget clk 660 $inputs [all_outputs]
+  set budget 660
 }
+port_budget clk $budget $inputs [all_outputs] $pin_flop_earliest
+port_budget clk $budget $early_inputs {}

@@ -423,8 +423,14 @@ next to its pin on the partition side, and the top drives and captures it
 with flops too. In the lane, whose west pins carry over 350 input bits, the
 flow fences those input flops into a 6 um strip along the west edge through
 global placement. A partition budget gives 30% of the period to the path inside
-the partition and 40% to the top's wire. Hold across the boundary is checked
-only in flat timing (section Verification).
+the partition and 40% to the top's wire. For hold, a partition pads each
+input from 45 ps after the mean clock arrival, somewhat less than a scan
+flop's clock to output with the inverter after it at the fast corner (58 ps
+on the path read in the run record *Third size reduction*), and the top pads any
+input that its register would reach earlier; ``rst_n`` and ``scan_in``, which
+can come from the top's ports in scan mode, are padded from the mean itself.
+Hold across the boundary is checked by the top's own timing against the
+partitions' timing views and in flat timing (section Verification).
 
 Resets
 ------

@@ -21,18 +21,31 @@ sdc = ["constraints/hash_lane/scan.sdc"]
 
 # PORT BUDGETS
 # Every port but clk, scan_en and test_mode has a pin flop inside, so the
-# partition keeps 30% of the period and gives 70% to the top.
+# partition keeps 30% of the period and gives 70% to the top. Every input but
+# rst_n and scan_in comes from a register of the top, which keeps its data
+# from changing earlier than 45 ps after the mean clock arrival (the
+# partition's constraints give the reason).
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.660]
+input_ns = [0.045, 0.660]
 output_ns = [0.0, 0.660]
 
 [[timing.port]]
 name = ["*"]
 modes = ["scan"]
-input_pct = [0, 50]
+input_pct = [1.125, 50]
 output_pct = [0, 50]
+
+[[timing.port]]
+name = ["rst_n", "scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = ["rst_n", "scan_in*"]
+modes = ["scan"]
+input_pct = [0, 50]
 
 [[timing.port]]
 name = ["*"]
