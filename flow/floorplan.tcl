@@ -16,6 +16,63 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
+# The chunker's south and north edges keep clear of the top's M6 straps. The
+# grid over a partition runs out to the far side of each M8 strap that its
+# edge lies under, up to 2 um past the edge. Where a core M6 strap began in
+# that margin, both grids put M6 to M7 vias on the same crossing, too close
+# together: four cut spacing faults on V6 that routing could not mend. The
+# chunker moves by whole rows, the least way up or down, until no core M6
+# strap starts between its edge and 0.3 um past the partition grid's end.
+proc strap_spans {layer low high} {
+  global power_straps
+  lassign [lsearch -inline -index 0 $power_straps $layer] layer width spacing pitch offset
+  set spans {}
+  for {set k [expr {int(floor(($low - $offset) / $pitch)) - 1}]} {$offset + $k * $pitch < $high + $pitch} {incr k} {
+    foreach centre [list [expr {$offset + $k * $pitch}] [expr {$offset + $width + $spacing + $k * $pitch}]] {
+      lappend spans [list [expr {$centre - $width / 2}] [expr {$centre + $width / 2}]]
+    }
+  }
+  return $spans
+}
+
+proc chunker_edges_clear {bottom top} {
+  set m8 [strap_spans M8 [expr {$bottom - 10}] [expr {$top + 10}]]
+  set m6 [strap_spans M6 [expr {$bottom - 10}] [expr {$top + 10}]]
+  set reach_bottom $bottom
+  set reach_top $top
+  foreach span $m8 {
+    lassign $span low high
+    if {$bottom > $low && $bottom < $high} {
+      set reach_bottom $low
+    }
+    if {$top > $low && $top < $high} {
+      set reach_top $high
+    }
+  }
+  foreach span $m6 {
+    lassign $span low high
+    if {$low > $top && $low < $reach_top + 0.3} {
+      return 0
+    }
+    if {$high < $bottom && $high > $reach_bottom - 0.3} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc chunker_row {y height} {
+  global row_height
+  for {set step 0} {$step < 40} {incr step} {
+    set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $row_height}]
+    set candidate [expr {$y + $shift}]
+    if {[chunker_edges_clear $candidate [expr {$candidate + $height}]]} {
+      return $candidate
+    }
+  }
+  utl::error FLW 51 "no row within 20 of $y keeps the chunker's edges clear of the M6 straps"
+}
+
 proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
@@ -98,7 +155,8 @@ if {$block_masters eq {}} {
     NE [list [expr {$east_x1 - $lane_width}] $north_y] \
     SW [list 0 0] \
     SE [list [expr {$east_x1 - $lane_width}] 0] \
-    C [list $chunker_x [snap [expr {($die_height - $chunker_height) / 2}] $row_height]]]
+    C [list $chunker_x [chunker_row [snap [expr {($die_height - $chunker_height) / 2}] $row_height] \
+      $chunker_height]]]
 }
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
