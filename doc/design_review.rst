@@ -176,13 +176,15 @@ The status column says how far the covering test or run has got:
        with extracted parasitics and 5% OCV. Hold repair at both corners.
      - Flat timing script (``make check-flat-timing``), every mode at SS
        and FF with each level's extracted parasitics.
-     - run on the final layouts in every mode: setup +23.7 ps and hold
-       +35.1 ps at SS, hold +10.0 ps at FF (run record Second size
+     - run on the final layouts in every mode: setup +35.9 ps and hold
+       +31.7 ps at SS, hold +7.2 ps at FF (run record Third size
        reduction). Earlier layouts missed: hold at FF by 2.3 ps, 9.9 ps and
        6.7 ps on ingest inputs, whose budget counts there from a
        lane register; the ECO now pads those inputs against the flat
        reference at both corners; and setup by 37.2 ps from the core
-       reset synchronizer to ``s_axis_tready``, a false path (L-2).
+       reset synchronizer to ``s_axis_tready``, a false path (L-2); and a
+       trial layout of the third size reduction missed setup by 13.5 ps on
+       ingest inputs and was not kept.
    * - R2-2
      - serious
      - The chunker's bypass hands on the state of a dropped page or misses a

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``dedup_top`` is delivered as a hard macro for ASAP7 of 495.824 x 247.860 um. Signals route on M1 to M7 inside it. Power comes in
+``dedup_top`` is delivered as a hard macro for ASAP7 of 494.096 x 247.860 um. Signals route on M1 to M7 inside it. Power comes in
 on M9 straps, four of 2 um under each bump column (VSS, VDD, VDD, VSS), that
 the chip's bumps feed on a 50 um pitch, with VDD and VSS bumps in a
 checkerboard: VDD where the column and row numbers, counted from the south

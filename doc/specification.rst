@@ -651,7 +651,12 @@ Changes since the freeze:
   again at 52% (run record *Cell count after RTL freeze*). At the freeze the
   lane was 175.770 x 119.880 um and the die 505.328 x 251.640 um.
 
-The table gives the outlines of the current RTL.
+Synthesis at high effort (commit ``8590665``, no change of the RTL) gave
+smaller cell areas again, and the outlines were derived again at 52% (run
+record *Third size reduction*); before it the chunker was 55.728 x 55.890 um,
+the lane 171.018 x 117.990 um and the die 495.824 x 247.860 um.
+
+The table gives the outlines of the current RTL and synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -662,25 +667,25 @@ The table gives the outlines of the current RTL.
      - core at 52% (um\ :sup:`2`)
      - die, width x height (um)
    * - ``chunker``
-     - 1,321.0
+     - 1,263.3
      - 175.6
-     - 2,878
-     - 55.728 x 55.890
+     - 2,767
+     - 54.702 x 54.810
    * - ``hash_lane``
-     - 4,551.5
+     - 4,499.7
      - 5,617.9
-     - 19,557
-     - 171.018 x 117.990
+     - 19,457
+     - 170.154 x 117.990
    * - ``dedup_top``
-     - 3,001.0
+     - 2,963.7
      - 6,224.4
      - set by the partitions
-     - 495.824 x 247.860
+     - 494.096 x 247.860
 
 The engines came out about twice the planned size, so the lane needs about
-19,600 um\ :sup:`2` instead of 17,570. The lane is made 117.99 um tall, so
+19,500 um\ :sup:`2` instead of 17,570. The lane is made 117.99 um tall, so
 that with a 120 um spine the die stays twice as wide as it is tall
-(495.8 / 247.9 = 2.00). The spine is wider than the 90 um planned because the
+(494.1 / 247.9 = 1.99, within the 1% that the outline check allows). The spine is wider than the 90 um planned because the
 four lanes' context buses have only the corridors beside ``u_chunker`` and M7
 above it (see the run record "Top routing and the spine width"). ``u_chunker`` stands on the
 top's M5 strap pitch, so its south pins keep clear of the top's straps in the

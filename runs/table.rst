@@ -334,3 +334,83 @@ Runs
      - not run
      - 31,027
      - 4,660
+   * - third_size_reduction A
+     - hash_lane
+     - routed, trial (medium-effort synthesis, inputs padded from 25 ps)
+     - +17.8 (flow)
+     - 0
+     - +5.3 (flow)
+     - 0
+     - not run
+     - 37,026
+     - 5,720
+   * - third_size_reduction B
+     - chunker
+     - routed, trial (medium-effort synthesis, inputs padded from 45 ps)
+     - +17.8
+     - 0
+     - +10.3
+     - 0
+     - not run
+     - 12,489
+     - 1,422
+   * - third_size_reduction B
+     - hash_lane
+     - routed, trial (medium-effort synthesis, inputs padded from 45 ps)
+     - +20.3
+     - 0
+     - +11.7
+     - 0
+     - not run
+     - 36,643
+     - 5,683
+   * - third_size_reduction B
+     - dedup_top
+     - routed, not kept (flat setup -13.5 ps on the ingest inputs)
+     - +16.1
+     - 0
+     - +14.1
+     - 0
+     - not run
+     - 29,040
+     - 4,387
+   * - third_size_reduction
+     - chunker
+     - sign-off PASS (high-effort synthesis, inputs padded from 45 ps)
+     - +37.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 11,641
+     - 1,378
+   * - third_size_reduction
+     - hash_lane
+     - sign-off PASS (high-effort synthesis, inputs padded from 45 ps)
+     - +35.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 35,169
+     - 5,620
+   * - third_size_reduction
+     - dedup_top
+     - sign-off PASS, flat timing met (hold +7.2 ps at FF)
+     - +43.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 28,249
+     - 4,294
+   * - third_size_reduction C
+     - dedup_top
+     - routed, not kept (spine widened for an outline of exactly 2)
+     - -2.2 (flow)
+     - -11.7 (flow)
+     - +10.1 (flow)
+     - 0
+     - not run
+     - 30,923
+     - 4,590

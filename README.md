@@ -15,7 +15,7 @@ The design is a top level, `dedup_top`, with two hardened partitions:
 
 ![dedup_top after routing](doc/images/dedup_top_routed.png)
 
-The picture shows the routed top, 495.8 x 247.9 um: the four lanes at the
+The picture shows the routed top, 494.1 x 247.9 um: the four lanes at the
 corners (drawn as their abstracts), the spine with the context SRAMs, the
 top's logic and `u_chunker` in its middle, and the east strip with the
 descriptor output stage. `make picture-dedup_top` draws it.
@@ -23,41 +23,42 @@ descriptor output stage. `make picture-dedup_top` draws it.
 **Every level passes its whole sign-off run (SIGNOFF PASS): `chunker`,
 `hash_lane` and `dedup_top`.** The project's own checks pass too, flat
 timing across the levels included. The release bars (`signoff run
---release`) pass at every level too, on a clean clone of `ccb1897`, whose
-layouts are those of `56ecb29`. One target is
-missed: the design is placed as 192,327 cells against the specification's
-118,000 or so (211,906 before the second size reduction and 231,995 before
-the first). The
+--release`) last passed at every level on a clean clone of `ccb1897`,
+before the third size reduction; the current layouts have had no release
+run yet. One target is
+missed: the design is placed as 180,566 cells against the specification's
+118,000 or so (192,327 before the third size reduction, 211,906 before the
+second and 231,995 before the first). The
 locked cell counts that sign-off's size check reads are twice the
 specification's estimates, so the check passes, and `signoff/pending` lists
 the miss as a row of the project's own (`placed-cells`).
 
 ## Targets
 
-Figures come from commit `56ecb29`, built with `make` at its default of 8
-threads, after the second size reduction (`runs/second_size_reduction.rst`),
-whose partitions' layouts are those of `c89dee3`. Sign-off figures are from
-the whole `signoff run --record` of each level on those layouts, in the main
-checkout (records in `runs/second_size_reduction.rst`). The SRAMs have
+Figures come from commit `13edff5`, built with `make` at its default of 8
+threads, after the third size reduction (`runs/third_size_reduction.rst`).
+Sign-off figures are from the whole `signoff run --record` of each level on
+those layouts, in the main checkout (records in
+`runs/third_size_reduction.rst`). The SRAMs have
 typical-only views, so their timing is an estimate, as is the power of the
 partitions and SRAMs at the top.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS and FF, all modes | WNS +24.7 ps chunker, +16.2 ps hash_lane, +45.4 ps func and mbist top; scan mode +1,550 ps chunker, +1,145 ps hash_lane, +1,139 ps top (`scan_en` to a clock gate) | sign-off `slack` |
-| hold | SS and FF, all modes | +11.5 ps chunker, +11.2 ps hash_lane, +14.1 ps top | sign-off `slack` |
-| hold and setup across levels | flat, SS and FF, all modes | hold +35.1 ps at SS, +10.0 ps at FF; setup +23.7 ps func and mbist, +462.3 ps scan | `make check-flat-timing` |
+| core clock, setup | 943 ps at SS and FF, all modes | WNS +37.1 ps chunker, +35.4 ps hash_lane, +43.3 ps func and mbist top; scan mode +1,541 ps chunker, +1,134 ps hash_lane, +1,205 ps top | sign-off `slack` |
+| hold | SS and FF, all modes | +9.3 ps chunker, +9.3 ps hash_lane, +10.6 ps top (FF) | sign-off `slack` |
+| hold and setup across levels | flat, SS and FF, all modes | hold +31.7 ps at SS, +7.2 ps at FF; setup +35.9 ps func and mbist, +525.2 ps scan | `make check-flat-timing` |
 | throughput, 16 contexts | 95% of min(8, 0.95 x engines) | 7.745 bytes per cycle, 102% of 7.6 | testbench run `workload` |
 | SHA engines | 8 to 16 in total | 8 (2 per lane) | testbench run `workload` |
 | one context alone | about 0.93 bytes per cycle | 0.932 | testbench run `single` |
-| size | about 118,000 cells, 22 SRAMs | **missed**: 12,679 + 4 x 37,670 + 28,968 = 192,327 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, nearly a quarter of the synthesized cells are inverters behind scan flops that have an inverted output only, and the lane carries 4,811 setup and 1,752 hold buffers; scan chains ordered along the clock tree and the top without the layout tool's crosstalk buffers took 19,579 cells out (`runs/second_size_reduction.rst`); every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
-| outline | twice as wide as tall | 495.8 x 247.9 um (2.00) | `make check-measures` |
-| utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; cells and SRAMs over the core after routing 56.1% chunker, 58.3% hash_lane | `make check-floorplan`, sign-off's cell and core areas |
+| size | about 118,000 cells, 22 SRAMs | **missed**: 11,641 + 4 x 35,169 + 28,249 = 180,566 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, over a fifth of the synthesized cells (22%) are inverters behind scan flops that have an inverted output only, and the lane carries 4,404 setup and 718 hold buffers; synthesis at high effort and partition inputs padded for hold from 45 ps after the mean clock arrival took 11,761 cells out (`runs/third_size_reduction.rst`), after 19,579 in the second size reduction; every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
+| outline | twice as wide as tall | 494.1 x 247.9 um (1.99; the check allows 1%) | `make check-measures` |
+| utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; cells and SRAMs over the core after routing 56.8% chunker, 58.2% hash_lane | `make check-floorplan`, sign-off's cell and core areas |
 | channels | at most 12 um | 11.93 um | `make check-floorplan` |
-| SLVT share | at most 25% per level | 4.4% chunker, 7.1% hash_lane, 0.8% top | `make check-measures` |
+| SLVT share | at most 25% per level | 1.9% chunker, 7.6% hash_lane, 1.5% top | `make check-measures` |
 | routing layers | M1 to M6 in partitions, M7 at the top | as set; routing check clean | sign-off `routing` |
-| static IR drop | 1% per partition, 2% at the top | 0.71% chunker, 0.60% hash_lane, 1.77% VDD and 1.54% VSS top | sign-off `ir` |
-| clock slew | ASAP7 limit | 32 ps chunker, 35 ps hash_lane, 33 ps top | sign-off `clocks` |
+| static IR drop | 1% per partition, 2% at the top | 0.67% chunker, 0.69% hash_lane, 1.74% VDD and 1.59% VSS top | sign-off `ir` |
+| clock slew | ASAP7 limit | 34 ps chunker, 33 ps hash_lane, 33 ps top | sign-off `clocks` |
 | test muxes on SRAM pins | at most one 2-input mux | one on every pin of all 22 SRAMs | `make check-measures` |
 | March C- | all 22 macros within 20,000 cycles | 2,579 cycles, all 22 fail bits seen on the final netlists | `make check-mbist MBIST_STAGE=final` |
 | scan chains | at most 350 flops | longest 106 chunker, 243 hash_lane, 321 top, ordered along the clock tree; every chain shifts on the final netlists | `make check-scan` |
@@ -86,9 +87,9 @@ commit `ccb1897` with an empty build folder, rebuilt every level from the
 committed files to GDS byte for byte that of the main checkout (checked by
 MD5), passed the release bars at every level (27, 27 and 29 checks, the
 `record` check included) and then every own check, in 93 minutes at 8
-threads, beside a CI run for its first 25 minutes
-(`runs/second_size_reduction.rst`). The `lock` check was not applicable,
-since the clone had no locked limits beside it. Before the second size
+threads (`runs/second_size_reduction.rst`). It has not been run on the
+layouts of the third size reduction. The `lock` check was not
+applicable, since a clone has no locked limits beside it. Before the second size
 reduction the same run had passed on clones of `009e445`, `824c94e` and
 `72bc857`. An earlier release run, on a clone of `1f79d8c`, failed only the
 top's `record` check, because that commit did not yet hold the top's new
@@ -104,8 +105,14 @@ reduced lanes' clock pins against an assumed latency; it now pads against
 each partition's measured one (`runs/size_reduction.rst`). Without the
 layout tool's crosstalk buffers the ingest inputs missed flat hold by 6.7 ps
 (`runs/crosstalk_cures.rst`); the top's ECO now pads them from scratch
-against the flat reference at both corners, and flat hold reads +10.0 ps
-(`runs/second_size_reduction.rst`). Flat timing across the levels missed twice on the
+against the flat reference at both corners, and flat hold read +10.0 ps
+(`runs/second_size_reduction.rst`), and +7.2 ps after the third size
+reduction. On a trial layout of that reduction, flat setup missed by
+13.5 ps on the ingest inputs: the register that flat timing took as the
+budgets' reference arrived 29.6 ps after the mean late arrival of all
+registers at SS, which the ECO's estimate of the flat reference did not
+foresee; that layout was not kept
+(`runs/third_size_reduction.rst`). Flat timing across the levels missed twice on the
 layouts of `300b34b`, on the top's ports, whose budgets count there from a
 lane register: setup by 37.2 ps from the core reset synchronizer to
 `s_axis_tready`, a false path that the constraints now name, with an
@@ -120,17 +127,18 @@ The RTL is frozen at commit `541b729`. Two changes have come since, each
 with its reason from a report or a failing check: the reset synchronizer's
 stages became kit flops (`5fa2625`), and clock gates and a leaner chaining
 sum took 4,468 cells out of each lane and 4,545 out of the top's own logic
-(`d24b8cb`, for the size miss; `runs/size_reduction.rst`). At 52%
-utilization the synthesized cell and SRAM areas of the current RTL give
-these outlines (the specification, section *Outline at RTL freeze*, derives
-them; at the freeze the lane was 175.770 x 119.880 um and the die
-505.328 x 251.640 um):
+(`d24b8cb`, for the size miss; `runs/size_reduction.rst`). Synthesis at
+high effort (`8590665`, a change of the tools only) gave smaller cell areas
+again. At 52% utilization the synthesized cell and SRAM areas of the
+current RTL and synthesis give these outlines (the specification, section
+*Outline at RTL freeze*, derives them; at the freeze the lane was
+175.770 x 119.880 um and the die 505.328 x 251.640 um):
 
 | level | cells (um2) | SRAMs (um2) | die, width x height (um) |
 |---|---|---|---|
-| `chunker` | 1,321.0 | 175.6 | 55.728 x 55.890 |
-| `hash_lane` | 4,551.5 | 5,617.9 | 171.018 x 117.990 |
-| `dedup_top` | 3,001.0 | 6,224.4 | 495.824 x 247.860, set by the partitions |
+| `chunker` | 1,263.3 | 175.6 | 54.702 x 54.810 |
+| `hash_lane` | 4,499.7 | 5,617.9 | 170.154 x 117.990 |
+| `dedup_top` | 2,963.7 | 6,224.4 | 494.096 x 247.860, set by the partitions |
 
 ## Building and testing
 
