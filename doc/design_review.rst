@@ -184,7 +184,13 @@ The status column says how far the covering test or run has got:
        reference at both corners; and setup by 37.2 ps from the core
        reset synchronizer to ``s_axis_tready``, a false path (L-2); and a
        trial layout of the third size reduction missed setup by 13.5 ps on
-       ingest inputs and was not kept.
+       ingest inputs and was not kept, as was a later trial with fewer
+       placement buffers, which missed setup by 1.8 ps on
+       ``s_axis_tid[0]`` (run record *Placement buffers and the scan enable
+       tree*). Both times the register that flat timing took as the
+       budgets' reference was a lane register whose late clock arrival the
+       top's ECO did not foresee; this stays a weakness of the ECO's
+       estimate of the flat reference.
    * - R2-2
      - serious
      - The chunker's bypass hands on the state of a dropped page or misses a

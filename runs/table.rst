@@ -414,3 +414,33 @@ Runs
      - not run
      - 30,923
      - 4,590
+   * - placement_buffers
+     - chunker
+     - sign-off PASS, trial not kept
+     - +22.9
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,444
+     - 1,358
+   * - placement_buffers
+     - hash_lane
+     - sign-off PASS, trial not kept
+     - +20.0
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 34,406
+     - 5,596
+   * - placement_buffers
+     - dedup_top
+     - sign-off PASS, not kept (flat setup -1.8 ps on ``s_axis_tid[0]``)
+     - +14.4
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 28,661
+     - 4,362

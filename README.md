@@ -51,7 +51,7 @@ partitions and SRAMs at the top.
 | throughput, 16 contexts | 95% of min(8, 0.95 x engines) | 7.745 bytes per cycle, 102% of 7.6 | testbench run `workload` |
 | SHA engines | 8 to 16 in total | 8 (2 per lane) | testbench run `workload` |
 | one context alone | about 0.93 bytes per cycle | 0.932 | testbench run `single` |
-| size | about 118,000 cells, 22 SRAMs | **missed**: 11,641 + 4 x 35,169 + 28,249 = 180,566 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, over a fifth of the synthesized cells (22%) are inverters behind scan flops that have an inverted output only, and the lane carries 4,404 setup and 718 hold buffers; synthesis at high effort and partition inputs padded for hold from 45 ps after the mean clock arrival took 11,761 cells out (`runs/third_size_reduction.rst`), after 19,579 in the second size reduction; every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
+| size | about 118,000 cells, 22 SRAMs | **missed**: 11,641 + 4 x 35,169 + 28,249 = 180,566 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, over a fifth of the synthesized cells (22%) are inverters behind scan flops that have an inverted output only, and the lane carries 4,404 setup and 718 hold buffers; synthesis at high effort and partition inputs padded for hold from 45 ps after the mean clock arrival took 11,761 cells out (`runs/third_size_reduction.rst`), after 19,579 in the second size reduction; a later trial with fewer placement buffers was not kept (`runs/placement_buffers.rst`); every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
 | outline | twice as wide as tall | 494.1 x 247.9 um (1.99; the check allows 1%) | `make check-measures` |
 | utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; cells and SRAMs over the core after routing 56.8% chunker, 58.2% hash_lane | `make check-floorplan`, sign-off's cell and core areas |
 | channels | at most 12 um | 11.93 um | `make check-floorplan` |
@@ -112,7 +112,11 @@ reduction. On a trial layout of that reduction, flat setup missed by
 budgets' reference arrived 29.6 ps after the mean late arrival of all
 registers at SS, which the ECO's estimate of the flat reference did not
 foresee; that layout was not kept
-(`runs/third_size_reduction.rst`). Flat timing across the levels missed twice on the
+(`runs/third_size_reduction.rst`). A later trial, in which placement kept
+none of its timing passes' buffers and `scan_en` got a shallower tree,
+placed 177,729 cells and passed sign-off at every level, but flat setup
+missed by 1.8 ps on `s_axis_tid[0]` for the same cause, and it was not kept
+(`runs/placement_buffers.rst`). Flat timing across the levels missed twice on the
 layouts of `300b34b`, on the top's ports, whose budgets count there from a
 lane register: setup by 37.2 ps from the core reset synchronizer to
 `s_axis_tready`, a false path that the constraints now name, with an
