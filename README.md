@@ -156,9 +156,9 @@ quiet cycles and reset release) on the RTL and on broken copies, takes
 `hash_lane` through placement, proves that netlist equal to the RTL, runs
 the early sign-off of every level and the floorplan and scan check. The
 top's bench and mutants run beside the other steps. On a clean clone of
-`496b9e2` with an empty home folder, `.ci/run` passed all 11 steps in
-1,551 s at 4 threads, beside a whole sign-off run at 8 threads (and in
-1,284 s on a clone of `6af4e0b`, before the third size reduction).
+`af4e7f6` with an empty home folder, `.ci/run` passed all 11 steps in
+1,402 s at 4 threads, beside a release run on another clone (and in 1,551 s
+on a clone of `496b9e2`, beside a whole sign-off run).
 
 `make` builds every level to GDS (`make final-LEVEL`, with the stages
 `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`).
