@@ -285,4 +285,18 @@ as tall.
 Release run
 -----------
 
-No release run has been made on these layouts.
+``make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`` on a clean clone of
+``cf6ce8a`` with an empty build folder, beside a CI run (``.ci/run`` on
+another clean clone, of ``af4e7f6``, all 11 steps passed in 1,402 s) for its
+first 23 minutes, took 4,993 s. It rebuilt the GDS of every level byte for
+byte that of the main checkout (checked by MD5), passed the release bars at
+every level, the ``record`` check against ``runs/signoff.csv`` included
+(``lock`` was not applicable in the clone), and then every own check on the
+final netlists:
+
+.. code-block:: text
+
+   SIGNOFF PASS chunker: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hash_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dedup_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat timing final with extracted parasitics: PASS setup WNS 35.9 ps (func slow), hold WNS 7.2 ps (func fast), 6 sessions

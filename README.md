@@ -23,9 +23,8 @@ descriptor output stage. `make picture-dedup_top` draws it.
 **Every level passes its whole sign-off run (SIGNOFF PASS): `chunker`,
 `hash_lane` and `dedup_top`.** The project's own checks pass too, flat
 timing across the levels included. The release bars (`signoff run
---release`) last passed at every level on a clean clone of `ccb1897`,
-before the third size reduction; the current layouts have had no release
-run yet. One target is
+--release`) pass at every level too, on a clean clone of `cf6ce8a`, whose
+layouts are those of `13edff5`. One target is
 missed: the design is placed as 180,566 cells against the specification's
 118,000 or so (192,327 before the third size reduction, 211,906 before the
 second and 231,995 before the first). The
@@ -83,13 +82,15 @@ of the commit above, in the main checkout, `lock` included (the top's
 the size target above. The command leaves such rows out of its verdict.
 
 The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
-commit `ccb1897` with an empty build folder, rebuilt every level from the
+commit `cf6ce8a` with an empty build folder, rebuilt every level from the
 committed files to GDS byte for byte that of the main checkout (checked by
 MD5), passed the release bars at every level (27, 27 and 29 checks, the
-`record` check included) and then every own check, in 93 minutes at 8
-threads (`runs/second_size_reduction.rst`). It has not been run on the
-layouts of the third size reduction. The `lock` check was not
-applicable, since a clone has no locked limits beside it. Before the second size
+`record` check included) and then every own check, in 83 minutes at 8
+threads, beside a CI run for its first 23 minutes
+(`runs/third_size_reduction.rst`). Before the third size reduction, the
+same run had passed in the same way on a clean clone of commit `ccb1897`,
+in 93 minutes (`runs/second_size_reduction.rst`). The `lock` check was not
+applicable in either, since a clone has no locked limits beside it. Before the second size
 reduction the same run had passed on clones of `009e445`, `824c94e` and
 `72bc857`. An earlier release run, on a clone of `1f79d8c`, failed only the
 top's `record` check, because that commit did not yet hold the top's new
