@@ -96,9 +96,10 @@ The register port is a request and acknowledge handshake on ``cfg_clk``:
 #. The master lowers ``cfg_req`` and keeps it low for at least one cycle
    before the next access.
 
-An access takes about eight ``cfg_clk`` cycles, because every register sits in
-the ``clk`` domain. Every address is acknowledged. The register map is in
-*Interface of dedup_top*, section Register port.
+An access takes at most eight ``cfg_clk`` cycles while ``rst_n`` is high,
+because every register sits in the ``clk`` domain. Every address is
+acknowledged. The register map is in *Interface of dedup_top*, section
+Register port.
 
 Test
 ----

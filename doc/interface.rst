@@ -142,9 +142,10 @@ Ingest
 Both ports follow the AXI4-Stream handshake: a beat moves on a rising edge of
 ``clk`` where valid and ready are both high, and the source holds valid and
 the data until then. ``s_axis_tready`` comes from a flop, so a beat can be
-accepted in the cycle after the design decides to stop. It may be low in any
-cycle, and it is low at a page boundary while no lane has a free staging
-buffer and while BIST runs.
+accepted in the cycle after the design decides to stop. While a lane has a
+free staging buffer and no BIST is pending, it is low for at most two cycles
+at each page boundary. It stays low at a page boundary while no lane has a
+free staging buffer and while BIST runs.
 
 A page is 512 beats of one context with ``s_axis_tlast`` on the 512th. A page
 ends at ``s_axis_tlast`` or at its 512th beat, whichever comes first. A page
@@ -192,10 +193,12 @@ Descriptors
 
 Descriptors of one context leave in offset order. The order between contexts
 is free. Every byte of a closed write is in exactly one descriptor of that
-write. Chunks of a write that is still open leave when they end. The chunk
-that is open when the write is closed ends at the end of the close page and
-carries the close flag. When a content end falls on the last byte of a close
-page, that chunk carries the close flag and no empty chunk follows.
+write. Chunks of a write that is still open leave when they end. While
+``desc_ready`` is high, a descriptor leaves within 80,000 cycles of the last
+beat of the page in which its chunk ends. The chunk that is open when the
+write is closed ends at the end of the close page and carries the close flag.
+When a content end falls on the last byte of a close page, that chunk carries
+the close flag and no empty chunk follows.
 
 Register port
 -------------
@@ -203,9 +206,9 @@ Register port
 ``cfg_req`` is raised with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and held
 until ``cfg_ack``. ``cfg_ack`` is high for one ``cfg_clk`` cycle and carries
 ``cfg_rdata`` (zero for a write). ``cfg_req`` must be low for at least one
-cycle between accesses. An access takes about eight ``cfg_clk`` cycles,
-because every register is in the core clock domain and the request and answer
-cross through synchronizers.
+cycle between accesses. An access takes at most eight ``cfg_clk`` cycles
+while ``rst_n`` is high, because every register is in the core clock domain
+and the request and answer cross through synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +236,8 @@ cross through synchronizers.
      - bit 0 ``BIST_BUSY``; bit 1 ``BIST_DONE`` (set at the end of BIST,
        cleared by a start); bit 2 ``BIST_FAIL`` (any bit of ``BIST_RESULT``);
        bit 3 ``INGEST_ERROR`` (W1C, a page was dropped); bit 4
-       ``CHUNK_LOST`` (W1C, BIST discarded open chunks)
+       ``CHUNK_LOST`` (W1C, BIST discarded an open chunk holding at least
+       one byte)
    * - 0x00C
      - ``BIST_RESULT``
      - RO
@@ -260,7 +264,9 @@ cross through synchronizers.
      - ``BIST_CYCLES``
      - RO
      - 0
-     - core cycles of the last BIST, from its first March operation to done
+     - core cycles of the last BIST, from its first March operation to
+       done. It is cleared when the March starts and reads the count so far
+       during it.
    * - 0x020
      - ``ENGINES``
      - RO
@@ -280,14 +286,16 @@ BIST
 A write of 1 to ``CONTROL.BIST_START`` sets ``BIST_BUSY``. Ingest stops at the
 next page boundary, and BIST waits until every staged page has been hashed and
 its descriptors have reached the merge. This drain is bounded by the staged
-pages, up to 16 pages of one context hashed in turn (about 70,000 cycles),
-and is longer while ``desc_ready`` holds descriptors back. Then March C- runs
-on all 22 SRAMs at once, which takes under 3,000 cycles for the 256-word
-SRAMs and is bounded by 20,000 cycles from the first March operation. At the
-end every context's state is cleared: an open chunk is lost without a
-descriptor, ``CHUNK_LOST`` is set if there was one, and every context starts a
-new write at offset 0. Then ``BIST_DONE`` is set, ``BIST_BUSY`` cleared and
-ingest resumes.
+pages, up to 16 pages of one context hashed in turn, and takes at most 80,000
+cycles while ``desc_ready`` is high. It is longer while ``desc_ready`` holds
+descriptors back. Then March C- runs on all 22 SRAMs at once, which takes
+under 3,000 cycles for the 256-word SRAMs and is bounded by 20,000 cycles
+from the first March operation. At the end every context's state is
+cleared: an open chunk is lost without a descriptor, ``CHUNK_LOST`` is set if
+one held at least one byte, and every context starts a new write at offset 0.
+Then ``BIST_DONE`` is set and ``BIST_BUSY`` cleared in the same cycle, and
+ingest resumes. A page whose first beat is accepted as ingest stops is hashed
+after BIST, in a new write.
 
 Resets
 ------
@@ -297,19 +305,21 @@ records and queued descriptors are lost, counters and BIST results read 0, and
 every context starts a new write at offset 0. ``s_axis_tready`` and
 ``desc_valid`` fall as soon as ``rst_n`` is asserted and stay low until the
 second ``clk`` edge after its release, so no transfer completes on an edge
-while it is asserted, however short the pulse. In an RTL simulation in which
-``rst_n`` is low from time zero, the two outputs are unknown until the first
-``clk`` edge, because the synchronizer's clear acts on an edge of the reset
-there. Netlists clear on the level. A register access that is in flight or
-starts while ``rst_n`` is asserted is held and completes, with post-reset
-values, after ``rst_n`` is released. The register port keeps working.
+while it is asserted, however short the pulse. A register access that is in
+flight or starts while ``rst_n`` is asserted is held and completes, with
+post-reset values, after ``rst_n`` is released. The register port keeps
+working.
 
 ``cfg_rst_n`` alone clears the register port's own state. ``cfg_ack`` falls as
 soon as ``cfg_rst_n`` is asserted and stays low until the second ``cfg_clk``
 edge after its release. A pulse shorter than a ``cfg_clk`` cycle therefore
 also ends an acknowledge that was already high. A write in flight when
-``cfg_rst_n`` is asserted takes effect completely or not at all. The core
-domain keeps running.
+``cfg_rst_n`` is asserted takes effect completely or not at all. A request
+still held when ``cfg_rst_n`` is released is then served. The core domain
+keeps running.
+
+``cfg_clk`` must run from power-up. After the port has left reset it may stop
+while no access is in flight, and the core works without it.
 
 Requests that meet
 ------------------
@@ -325,3 +335,5 @@ Requests that meet
   it set.
 - A counter read while it counts returns the value before or after the
   increment.
+- A counter or status bit shows an event within 20 core cycles of the event
+  at the port.

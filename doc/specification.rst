@@ -372,20 +372,20 @@ a few cycles to load the next block, so it hashes about 0.95 bytes per cycle.
 The block sustains the lesser of 8 bytes per cycle and 0.95 times the engine
 count. Four lanes of 2 engines give 7.6, which is below the ingest limit.
 
-The throughput run sends 16 contexts in strict rotation, each once in every 16
-pages, and must reach 95% of that limit, 7.22 bytes per cycle. Round-robin
-dispatch gives a lane one page every 4 x 514 = 2,056 cycles while ingest runs
-at full rate. A page holds its buffer for about 4,900 cycles: the fill, the
-wait for an engine and the grant, and about 4,400 cycles of hashing with
-padding and the two exchanges. Two engines turn over one page every 2,200
-cycles or so, so the lanes set the rate and the four buffers of each lane
-fill over the first 200 pages. The run therefore measures the rate over the
-last 80 of 320 pages, once the buffers are full.
+The throughput run sends random data on 16 contexts in strict rotation, each
+once in every 16 pages, and must reach 95% of that limit, 7.22 bytes per
+cycle. Round-robin dispatch gives a lane one page every 4 x 514 = 2,056
+cycles while ingest runs at full rate. A page holds its buffer for about
+4,900 cycles: the fill, the wait for an engine and the grant, and about 4,400
+cycles of hashing with padding and the two exchanges. Two engines turn over
+one page every 2,200 cycles or so, so the lanes set the rate and the four
+buffers of each lane fill over the first 200 pages. The run therefore
+measures the rate over the last 80 of 320 pages, once the buffers are full.
 
 One context alone is hashed one page at a time, because its next page is
-granted only after the previous store. It runs at about 4,096 / 4,400 = 0.93
-bytes per cycle, whatever the engine count. Traffic in runs of one or two
-pages per context lands between the two figures (about 6.9 bytes per cycle
+granted only after the previous store. It runs at 0.93 bytes per cycle or
+more (4,096 / 4,400), whatever the engine count. Traffic in runs of one or two
+pages per context lands between the two figures (6.9 bytes per cycle or more
 for random runs).
 
 Clocks
@@ -544,24 +544,26 @@ and sticky fail bit per SRAM. ``bist_start`` starts all six controllers.
 The partitions register it at their pins, so their five controllers start
 together, one cycle after the top's own. Each controller raises its SRAM select, waits eight cycles with every SRAM
 enable low, runs the March, waits eight cycles, lowers the select and waits
-eight more before ``bist_done``. From the first March operation to done takes
-10 x words + 16 cycles, 2,576 for the lanes' 256-word SRAMs, so the block
-needs about 2,600 of the 20,000 cycles allowed. ``BIST_CYCLES`` reads the
-figure.
+eight more before ``bist_done``. A controller takes 10 x words + 16 cycles from
+its first March operation to done, 2,576 for the lanes' 256-word SRAMs.
+``BIST_CYCLES`` counts from the top's first March operation and reads 2,579,
+because the partitions start one cycle later and their done reaches the top
+through two flops. The block thus needs 2,579 of the 20,000 cycles allowed.
 
 A write to ``CONTROL.BIST_START`` first stops ingest at the next page
 boundary. The top then waits until every lane has returned all its credits
 and no context is granted, which means every staged page has been hashed and
 its descriptors have reached the merge. At the end of BIST the chunker and
-the top clear their context valid vectors, so open chunks are lost and
-``STATUS.CHUNK_LOST`` reports it.
+the top clear their context valid vectors, so open chunks are lost.
+``STATUS.CHUNK_LOST`` is set if one of them held at least one byte.
 
 The drain before BIST is bounded by the staged pages, not by the 20,000
 cycles, which count from the first March operation. In the worst case all 16
 staging buffers hold pages of one context, which are hashed one at a time
-(section Performance), so the drain takes about 70,000 cycles. It takes longer
-while ``desc_ready`` holds descriptors back, because no store is sent before
-the merge has taken the page's descriptors.
+(section Performance), so the drain takes at most 80,000 cycles while
+``desc_ready`` is high. It takes longer while ``desc_ready`` holds
+descriptors back, because no store is sent before the merge has taken the
+page's descriptors.
 
 SRAM test logic and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -49,7 +49,7 @@ partitions and SRAMs at the top.
 | hold and setup across levels | flat, SS and FF, all modes | hold +31.7 ps at SS, +7.2 ps at FF; setup +35.9 ps func and mbist, +525.2 ps scan | `make check-flat-timing` |
 | throughput, 16 contexts | 95% of min(8, 0.95 x engines) | 7.745 bytes per cycle, 102% of 7.6 | testbench run `workload` |
 | SHA engines | 8 to 16 in total | 8 (2 per lane) | testbench run `workload` |
-| one context alone | about 0.93 bytes per cycle | 0.932 | testbench run `single` |
+| one context alone | 0.93 bytes per cycle or more | 0.932 | testbench run `single` |
 | size | about 118,000 cells, 22 SRAMs | **missed**: 11,641 + 4 x 35,169 + 28,249 = 180,566 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, over a fifth of the synthesized cells (22%) are inverters behind scan flops that have an inverted output only, and the lane carries 4,404 setup and 718 hold buffers; synthesis at high effort and partition inputs padded for hold from 45 ps after the mean clock arrival took 11,761 cells out (`runs/third_size_reduction.rst`), after 19,579 in the second size reduction; a later trial with fewer placement buffers was not kept (`runs/placement_buffers.rst`); every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
 | outline | twice as wide as tall | 494.1 x 247.9 um (1.99; the check allows 1%) | `make check-measures` |
 | utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; cells and SRAMs over the core after routing 56.8% chunker, 58.2% hash_lane | `make check-floorplan`, sign-off's cell and core areas |
