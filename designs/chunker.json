@@ -67,8 +67,8 @@
       "+test=backpressure",
       "+test=close",
       "+test=malformed",
-      "+test=reset_core",
-      "+test=reset_cfg",
+      "+test=reset_core,reset_pulse",
+      "+test=reset_cfg,reset_register",
       "+test=mbist +sram_fault=u_length_ram,u_lane2,u_context_store",
       "+test=mbist",
       "+test=registers",

@@ -403,6 +403,7 @@ module dedup_tb;
   bit          cfg_ack_before = 1'b0;
   logic [31:0] cfg_rdata_seen = '0;
   longint      cfg_ack_cycle = 0;   // core cycle of the last acknowledge
+  realtime     cfg_ack_time = 0.0;  // cfg_clk edge that saw it
 
   always @(posedge cfg_clk) begin
     cfg_ack_seen = cfg_ack === 1'b1;
@@ -432,6 +433,7 @@ module dedup_tb;
     cfg_ack_before = cfg_ack_seen;
     if (cfg_ack_seen) begin
       cfg_ack_cycle = cycle;
+      cfg_ack_time = $realtime;
     end
   end
 
@@ -1216,6 +1218,75 @@ module dedup_tb;
     repeat (100) @(negedge clk);
   endtask
 
+  // CORE RESET PULSES
+  // Each pulse falls and rises between two rising clk edges, while the lanes
+  // hold finished descriptors and desc_ready is low. The block must clear as
+  // for a long reset, and every descriptor of the pages after it must leave.
+  // The third pulse spans the falling edge, where the drivers change.
+  localparam int PULSE_OFFSETS [4] = '{100, 700, 300, 520};   // ps after a rising clk edge
+  localparam int PULSE_WIDTHS  [4] = '{50, 20, 400, 400};     // ps
+
+  task automatic pulse_core_reset(input int offset_ps, input int width_ps);
+    if (offset_ps + width_ps >= period_ps) begin
+      fail($sformatf("a %0d ps rst_n pulse %0d ps after a rising edge would span the next one", width_ps,
+                     offset_ps));
+      return;
+    end
+    @(posedge clk);
+    #(offset_ps * 1ps);
+    rst_n = 1'b0;
+    #(width_ps * 1ps);
+    rst_n = 1'b1;
+    $display("rst_n pulse of %0d ps, %0d ps after the rising clk edge of cycle %0d", width_ps, offset_ps, cycle);
+  endtask
+
+  task automatic reset_pulse(input int offset_ps, input int width_ps);
+    int         contexts [$];
+    ingest_page plan [$];
+
+    // Queued descriptors
+    pick_contexts(contexts, 3, -1);
+    set_ready(READY_LOW, 0);
+    for (int p = 0; p < 3; p++) begin
+      send_page(good_page(contexts[p], constant_page(8'hF1), 1'b0));
+    end
+    repeat (DIGEST_WAIT) @(negedge clk);
+    if (desc_valid !== 1'b1) begin
+      fail("no descriptor was waiting at desc_valid before the rst_n pulse");
+    end
+
+    pulse_core_reset(offset_ps, width_ps);
+    set_ready(READY_HIGH, 100);
+    repeat (20) @(negedge clk);
+    check_counters();
+
+    // Traffic after the pulse
+    pick_contexts(contexts, 3, -1);
+    for (int p = 0; p < 6; p++) begin
+      plan.push_back(random_good_page(contexts[p % 3], p >= 3));
+    end
+    send_all(plan);
+    drain();
+    check_counters();
+  endtask
+
+  // The sweep stops at the first pulse that leaves a fault, because the
+  // traffic of the next one would meet a stuck block. A BIST must still
+  // complete after it.
+  task automatic run_reset_pulse();
+    int errors_before;
+    int march_cycles;
+
+    foreach (PULSE_WIDTHS[i]) begin
+      errors_before = errors;
+      reset_pulse(PULSE_OFFSETS[i], PULSE_WIDTHS[i]);
+      if (errors > errors_before) begin
+        break;
+      end
+    end
+    run_bist(22'd0, good_pages, 1'b0, march_cycles);
+  endtask
+
   // REGISTER PORT RESET IN TRAFFIC
   // Starts an access and asserts cfg_rst_n between cfg_clk edges, either two
   // cycles into it or just after cfg_ack rose, and then makes the first
@@ -1318,6 +1389,135 @@ module dedup_tb;
         cfg_reset_pulses();
       end
     join
+  endtask
+
+  // REGISTER ACCESS ACROSS A CORE RESET
+  // rst_n falls a set time after the edge that raises cfg_req and is released
+  // HELD_RESET_PS later. The fall steps by a quarter cfg_clk period from an
+  // eighth past the request edge, so that it keeps clear of the cfg_clk edges,
+  // to a period past the acknowledge of an access without a reset.
+  localparam int HELD_RESET_PS      = 40000;
+  localparam int IDLE_BIST_PATIENCE = BIST_CYCLE_LIMIT + BIST_OVERHEAD_CYCLES;
+
+  realtime request_time = 0.0;
+  realtime reset_time = 0.0;
+  realtime release_time = 0.0;
+
+  task automatic access_across_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                     input int offset_ps, output logic [31:0] value);
+    logic [31:0] result;
+    fork
+      cfg_access(write, address, data, result);
+      begin
+        wait (cfg_req === 1'b1);
+        request_time = $realtime;
+        #(offset_ps * 1ps);
+        rst_n = 1'b0;
+        reset_time = $realtime;
+        #(HELD_RESET_PS * 1ps);
+        set_core_reset(1'b1);
+        release_time = $realtime;
+      end
+    join
+    value = result;
+  endtask
+
+  // An access acknowledged before the fall is over and keeps its pre-reset
+  // answer. Any other must wait for the release and see the cleared block.
+  task automatic read_across_reset(input int context_id, input int offset_ps);
+    logic [31:0] value;
+    logic [31:0] pages;
+    string       access;
+
+    send_page(random_good_page(context_id, 1'b0));
+    repeat (20) @(negedge clk);
+    pages = 32'(good_pages);
+    access_across_reset(1'b0, PAGE_COUNT_ADDRESS, 32'd0, offset_ps, value);
+    access = $sformatf("a read of PAGE_COUNT with rst_n asserted %0.3f ns after the request",
+                       offset_ps / 1000.0);
+
+    if (cfg_ack_time < request_time) begin
+      return;
+    end
+    if (cfg_ack_time < reset_time) begin
+      if (value !== pages) begin
+        fail($sformatf("%s was acknowledged before the reset with %h, not %h", access, value, pages));
+      end
+    end else if (cfg_ack_time < release_time) begin
+      fail($sformatf("%s was acknowledged %0.3f ns into the reset with %h", access, cfg_ack_time - reset_time,
+                     value));
+    end else if (value !== 32'd0) begin
+      fail($sformatf("%s returned %h after the release, not the post-reset 0", access, value));
+    end
+  endtask
+
+  task automatic bist_across_reset(input int offset_ps);
+    logic [31:0] value;
+    longint      start_cycle;
+    string       access;
+
+    access_across_reset(1'b1, CONTROL_ADDRESS, 32'd1, offset_ps, value);
+    access = $sformatf("a BIST start with rst_n asserted %0.3f ns after the request", offset_ps / 1000.0);
+
+    if (cfg_ack_time < request_time) begin
+      return;
+    end
+    if (cfg_ack_time < reset_time) begin
+      check_status();
+      return;
+    end
+    if (cfg_ack_time < release_time) begin
+      fail($sformatf("%s was acknowledged %0.3f ns into the reset", access, cfg_ack_time - reset_time));
+    end
+
+    cfg_read(STATUS_ADDRESS, value);
+    if (!value[BIST_BUSY] && !value[BIST_DONE]) begin
+      fail($sformatf("STATUS reads %h after %s, so the start was lost", value, access));
+      return;
+    end
+    start_cycle = cycle;
+    while ((value[BIST_BUSY] || !value[BIST_DONE]) && cycle - start_cycle < IDLE_BIST_PATIENCE) begin
+      cfg_read(STATUS_ADDRESS, value);
+    end
+    if (value[BIST_BUSY] || !value[BIST_DONE]) begin
+      fail($sformatf("the BIST after %s did not finish within %0d cycles", access, IDLE_BIST_PATIENCE));
+      return;
+    end
+
+    if (model.restart_all()) begin
+      status_expected[CHUNK_LOST] = 1'b1;
+    end
+    status_expected[BIST_DONE] = 1'b1;
+    check_status();
+    expect_register(BIST_RESULT_ADDRESS, 32'd0, "BIST_RESULT after a start held by rst_n");
+  endtask
+
+  task automatic run_reset_register();
+    int contexts [$];
+    int usual_ps;
+    int last_ps;
+
+    // Access without a reset
+    pick_contexts(contexts, 1, -1);
+    send_page(random_good_page(contexts[0], 1'b0));
+    repeat (20) @(negedge clk);
+    fork
+      expect_register(PAGE_COUNT_ADDRESS, 32'(good_pages), "PAGE_COUNT after one page");
+      begin
+        wait (cfg_req === 1'b1);
+        request_time = $realtime;
+      end
+    join
+    usual_ps = int'((cfg_ack_time - request_time) * 1000.0);
+    $display("a register access without a reset is acknowledged %0d ps after its request", usual_ps);
+    last_ps = usual_ps + CFG_PERIOD_PS;
+
+    for (int offset_ps = CFG_PERIOD_PS / 8; offset_ps <= last_ps; offset_ps += CFG_PERIOD_PS / 4) begin
+      read_across_reset(contexts[0], offset_ps);
+    end
+    for (int offset_ps = CFG_PERIOD_PS / 8; offset_ps <= last_ps; offset_ps += CFG_PERIOD_PS / 4) begin
+      bist_across_reset(offset_ps);
+    end
   endtask
 
   // MEMORY BIST
@@ -1716,6 +1916,9 @@ module dedup_tb;
 
   // MAIN
   initial begin
+    string test_names [$];
+    int    first;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng = new(seed);
@@ -1739,23 +1942,37 @@ module dedup_tb;
       fail("the SHA-256 reference does not give the FIPS 180-4 example digests");
     end
 
-    start_up();
-    case (test_name)
-      "workload": run_workload();
-      "single": run_single();
-      "backpressure": run_backpressure();
-      "close": run_close();
-      "malformed": run_malformed();
-      "reset_core": run_reset_core();
-      "reset_cfg": run_reset_cfg();
-      "mbist": run_mbist();
-      "registers": run_registers();
-      "random": run_random();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    // A run may name several tests, separated by commas, which follow each
+    // other without a reset. Sign-off allows only twelve runs of the bench.
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
 
-    drain();
-    check_counters();
+    start_up();
+    foreach (test_names[i]) begin
+      case (test_names[i])
+        "workload": run_workload();
+        "single": run_single();
+        "backpressure": run_backpressure();
+        "close": run_close();
+        "malformed": run_malformed();
+        "reset_core": run_reset_core();
+        "reset_cfg": run_reset_cfg();
+        "reset_pulse": run_reset_pulse();
+        "reset_register": run_reset_register();
+        "mbist": run_mbist();
+        "registers": run_registers();
+        "random": run_random();
+        default: fail($sformatf("unknown test '%s'", test_names[i]));
+      endcase
+
+      drain();
+      check_counters();
+    end
     finish_run();
   end
 

@@ -15,6 +15,8 @@ RUNS = {
     "random": ["+test=random", "+seed=1"],
     "reset_core": ["+test=reset_core"],
     "reset_cfg": ["+test=reset_cfg"],
+    "reset_pulse": ["+test=reset_pulse"],
+    "reset_register": ["+test=reset_register"],
 }
 # The message of each assertion, and the line that shows that it was armed
 ASSERTIONS = {
