@@ -87,8 +87,8 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # only by its clear, which the bound above times from the reset pin. These
 # paths are false in every mode, and an assertion in the bench
 # (reset_release_check) shows the register low at each release.
-set_false_path -from [get_pins {u_core_reset.u_stage2/CLK}] -to [get_ports {s_axis_tready desc_valid}]
-set_false_path -from [get_pins {u_cfg_reset.u_stage2/CLK}] -to [get_ports cfg_ack]
+set_false_path -from [get_pins {u_core_reset.u_stages.u_stage2/CLK}] -to [get_ports {s_axis_tready desc_valid}]
+set_false_path -from [get_pins {u_cfg_reset.u_stages.u_stage2/CLK}] -to [get_ports cfg_ack]
 
 # CROSSINGS
 # The register port's request and answer cross through two-flop

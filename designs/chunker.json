@@ -29,6 +29,7 @@
     "files": [
       "rtl/common/sync_2ff.sv",
       "rtl/common/reset_sync.sv",
+      "rtl/common/sync_2ff_clear.sv",
       "rtl/common/sram_256x128_wrap.sv",
       "rtl/common/sram_64x256_wrap.sv",
       "rtl/hash_lane/lane_first_set.sv",

@@ -5,6 +5,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/sync_2ff_clear.sv",
     "rtl/common/mbist_march.sv",
     "rtl/common/sram_64x28_wrap.sv",
     "rtl/common/sram_256x128_wrap.sv",

@@ -35,6 +35,7 @@
     "files": [
       "rtl/common/sync_2ff.sv",
       "rtl/common/reset_sync.sv",
+      "rtl/common/sync_2ff_clear.sv",
       "rtl/common/sram_64x28_wrap.sv",
       "rtl/common/sram_64x256_wrap.sv",
       "rtl/chunker/gear_pkg.sv",

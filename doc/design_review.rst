@@ -278,3 +278,30 @@ The status column says how far the covering test or run has got:
        enabled exactly 10 times its words, and the March starts must differ
        by that one cycle only.
      - testbench passed on the RTL
+   * - L-5
+     - serious
+     - A ``rst_n`` pulse with no ``clk`` edge inside it, while a lane held a
+       queued descriptor, stopped the descriptor output for good. The top
+       left reset two edges before the partitions, sampled the lane's old
+       ``desc_req`` and granted it. The lane was then cleared and never sent
+       the beats, so the merge stayed busy and a later BIST never started.
+     - The top holds its own reset over the same two flops that delay the
+       partitions' reset, so both leave every reset on the same edge.
+     - Testbench ``reset_pulse`` (pulses of 20 to 400 ps between rising
+       edges with descriptors queued, then six pages whose descriptors must
+       all leave, and a BIST).
+     - testbench failed on the old reset and passes on the RTL
+   * - L-6
+     - serious
+     - A register access that the core had already answered when ``rst_n``
+       was asserted was acknowledged during the reset with the pre-reset
+       value, because the answer was left out of the core reset. A BIST
+       start acknowledged so was lost.
+     - The core reset drops an answer that the port has not acknowledged,
+       and the port acknowledges nothing until the core's ready level,
+       cleared by ``rst_n`` at once, has crossed to ``cfg_clk``. The access
+       is then served again after the release.
+     - Testbench ``reset_register`` (``rst_n`` asserted at every quarter
+       ``cfg_clk`` period from the request to past the acknowledge, for a
+       read of ``PAGE_COUNT`` and a BIST start).
+     - testbench failed on the old port and passes on the RTL

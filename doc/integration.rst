@@ -50,7 +50,8 @@ The ingest budget assumes that the gather DMA is far across the die, so only
 330 ps of the cycle are left inside the block. Every data and handshake port
 is captured or driven by a flop at the pins. ``s_axis_tready``,
 ``desc_valid`` and ``cfg_ack`` also pass one gate with their domain's
-synchronized reset after the flop.
+synchronized reset after the flop, and ``cfg_ack`` with the core's ready
+level as well.
 
 Clocks
 ------
@@ -81,8 +82,9 @@ domain. They need no sequence between them, and either can be asserted alone
 while the other domain keeps working. ``rst_n`` alone discards staged pages,
 open chunks and queued descriptors, so the host must treat every write that
 was open as lost. While ``rst_n`` is low, ``s_axis_tready`` and
-``desc_valid`` are low, and while ``cfg_rst_n`` is low ``cfg_ack`` is low, so
-no transfer completes on an edge in reset.
+``desc_valid`` are low, and while either reset is low ``cfg_ack`` is low, so
+no transfer completes on an edge in reset. A register access held by
+``rst_n`` completes after its release.
 
 Register port
 -------------
@@ -131,7 +133,8 @@ Test
   domain and 156 in its ``cfg_clk`` domain. A chain never mixes clocks.
 - In test mode the reset synchronizers are bypassed, so ``rst_n`` and
   ``cfg_rst_n`` reach the flops directly from the pins. Their four flops are
-  not in any chain.
+  not in any chain, nor are the three that carry the core's ready level to
+  the register port.
 - Memory BIST needs no pins. A write to ``CONTROL.BIST_START`` runs March C-
   on all 22 SRAMs, and ``BIST_RESULT`` gives a fail bit per SRAM. BIST
   discards open writes.

@@ -303,9 +303,9 @@ Resets
 ``rst_n`` alone clears the core domain: staged pages, open chunks, context
 records and queued descriptors are lost, counters and BIST results read 0, and
 every context starts a new write at offset 0. ``s_axis_tready`` and
-``desc_valid`` fall as soon as ``rst_n`` is asserted and stay low until the
-second ``clk`` edge after its release, so no transfer completes on an edge
-while it is asserted, however short the pulse. A register access that is in
+``desc_valid`` fall as soon as ``rst_n`` is asserted and stay low until at
+least the fifth ``clk`` edge after its release, so no transfer completes on
+an edge while it is asserted, however short the pulse. A register access that is in
 flight or starts while ``rst_n`` is asserted is held and completes, with
 post-reset values, after ``rst_n`` is released. The register port keeps
 working.

@@ -18,8 +18,9 @@ Conventions
   the other.
 - A *port cycle* is the cycle in which a value is present on a port. Latencies
   below count port cycles.
-- ``rst_n`` of a partition is the top's synchronized core reset, active low.
-  Inside the partition it is used as a synchronous reset after its pin flop.
+- ``rst_n`` of a partition is the top's synchronized core reset after one
+  more flop, active low. Inside the partition it is used as a synchronous
+  reset after its pin flop.
 - A *pulse* is high for exactly one port cycle.
 - A *request* (``grant_req``, ``ctx_st_req``, ``desc_req``) is a level that the
   lane holds, with its fields stable, until it sees the answer. The lane lowers
@@ -368,6 +369,10 @@ These sit in ``rtl/common`` and are used at every level.
    * - ``sync_2ff``
      - parameter ``WIDTH``; ``clk``, ``d``, ``q``
      - two-flop synchronizer for a level or a held bus qualified by one
+   * - ``sync_2ff_clear``
+     - ``clk``, ``rst_n``, ``d``, ``q``
+     - two-flop synchronizer of kit flops that ``rst_n`` clears at once, for
+       the core's ready level in the ``cfg_clk`` domain
    * - ``reset_sync``
      - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
      - asserts asynchronously and releases after two edges. In test mode the

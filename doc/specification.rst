@@ -438,21 +438,41 @@ Resets
 ``rst_n`` and ``cfg_rst_n`` are each asserted asynchronously and released
 through a ``reset_sync`` in their own domain, two edges after the pin rises.
 All other flops use a synchronous reset or none, because ASAP7 has no scan
-flop with an asynchronous reset. The partitions get the top's synchronized
-``rst_n`` and flop it at the pin like any other input.
+flop with an asynchronous reset.
+
+The top flops the output of the ``rst_n`` synchronizer once more and drives
+that flop to the partitions' ``rst_n``. Each partition flops it again at its
+pin, so a partition's logic is reset from the third edge after the
+synchronizer's output falls to the second edge after it rises. The top
+repeats both flops and holds its own reset from the first edge after the
+fall until the second of them rises too, so the top and the partitions leave
+every reset after the same edge. A pulse that no ``clk`` edge falls inside
+clears the top on four edges and the partitions on the last two of them.
+Neither side can then answer a request line of the other from state that the
+reset has cleared.
 
 ``s_axis_tready`` and ``desc_valid`` are gated at the pin by the output of
 the ``rst_n`` synchronizer, and ``cfg_ack`` by that of the ``cfg_rst_n``
-synchronizer. Each falls with its pin and rises two edges after it. A
-registered output would still complete a transfer on the first edge after
-the reset is asserted.
+synchronizer. Each gate falls with its pin and opens two edges after it,
+while the registers behind the gates stay low until the core has left
+reset. A registered output would still complete a transfer on the first edge
+after the reset is asserted.
+
+``cfg_ack`` is also gated by the core's ready level (``u_core_ready``). This
+flop is cleared by ``rst_n`` directly and set on the first edge after the
+core has left reset. It crosses to ``cfg_clk`` through two flops that
+``rst_n`` clears as well. The register port acknowledges no access while the
+level is low there. The core drops an answer that the port has not yet
+acknowledged, and the port holds the request, so that access is served again
+after the reset with post-reset values. An acknowledge that ``rst_n`` cuts at
+the pin before its edge is handled in the same way.
 
 The synchronizer's second stage rises on an edge only when the handshake
 register behind the same gate has been held low by the synchronous reset,
 so the pin cannot change on that path. The top's constraints make the three
 paths false, and an assertion in the testbench checks the register at every
-release. The synchronizer's two stages are kit flops with an asynchronous
-clear, which acts on the level of the reset as in silicon.
+release. The synchronizers' stages and ``u_core_ready`` are kit flops with
+an asynchronous clear, which acts on the level of the reset as in silicon.
 
 What a reset alone does at the ports is defined in *Interface of dedup_top*,
 section Resets. Inside, ``rst_n`` does the following:
@@ -463,7 +483,7 @@ section Resets. Inside, ``rst_n`` does the following:
 - Top: four credits per lane, no grant, sequence numbers at zero, the context
   valid vector clear, the merge and output empty, and counters, status bits
   and BIST results at zero. A register access that is in flight waits in the
-  ``cfg_clk`` domain and completes after the release.
+  ``cfg_clk`` domain and is served after the release.
 - Every BIST controller is idle with ``bist_done`` low.
 
 ``cfg_rst_n`` clears the register port's state machine and its side of the
@@ -491,9 +511,10 @@ Scan
 ~~~~
 
 Every flop of both domains is a scan flop (SDFH, QN only, so chains invert),
-except the four reset synchronizer flops. Those need an asynchronous clear
-that no ASAP7 scan flop has, so they are listed and bypassed in test mode by
-one mux. Chains stay within one clock domain and one level, with at most 350
+except the four reset synchronizer flops and the three that carry the core's
+ready level to the register port. Those need an asynchronous clear that no
+ASAP7 scan flop has, so they are listed, and each reset synchronizer is
+bypassed in test mode by one mux. Chains stay within one clock domain and one level, with at most 350
 flops each.
 
 .. list-table::

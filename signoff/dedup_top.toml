@@ -80,6 +80,11 @@ from = ["u_cfg_port.cross_req*", "u_regs.cross_done*"]
 reason = "the register port's request and answer are levels, each held until the other side has seen it through two flops"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_ready"]
+reason = "the core's ready level falls with rst_n and rises once the core is out of reset, and the register port takes it through two flops that rst_n also clears"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.cross_we*", "u_cfg_port.cross_addr*", "u_cfg_port.cross_wdata*", "u_regs.cross_rdata*"]
 reason = "the access fields and the read data are held from before the request or answer rises until the other side has seen it"

@@ -6,36 +6,20 @@ module reset_sync (
   output logic rst_out_n
 );
 
-  logic stage1_n;
-  logic stage2_n;
-  logic stage1;
-  logic stage2;
+  logic released;
   logic functional;   // test_mode low
 
   // STAGES
-  // Kit cells, whose clear acts on its level, so that the outputs are low
-  // from the first instant of a reset that is asserted at power-up. A flop
-  // written here is cleared only on an edge of the reset, which a reset held
-  // from time zero never gives. These two stay out of the scan chains.
-  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
-    .CLK    (clk),
-    .D      (1'b1),
-    .RESETN (rst_in_n),
-    .SETN   (1'b1),
-    .QN     (stage1_n)
+  // Kit flops whose clear acts on its level, so that the output is low from
+  // the first instant of a reset that is asserted at power-up. A flop written
+  // in RTL is cleared only on an edge of the reset, which a reset held from
+  // time zero never gives. The stages stay out of the scan chains.
+  sync_2ff_clear u_stages (
+    .clk   (clk),
+    .rst_n (rst_in_n),
+    .d     (1'b1),
+    .q     (released)
   );
-
-  assign stage1 = !stage1_n;
-
-  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
-    .CLK    (clk),
-    .D      (stage1),
-    .RESETN (rst_in_n),
-    .SETN   (1'b1),
-    .QN     (stage2_n)
-  );
-
-  assign stage2 = !stage2_n;
 
   // BYPASS
   // A kit cell, because synthesis adds a consensus term to a mux written
@@ -47,7 +31,7 @@ module reset_sync (
     .A1 (test_mode),
     .A2 (rst_in_n),
     .B1 (functional),
-    .B2 (stage2),
+    .B2 (released),
     .Y  (rst_out_n)
   );
 

@@ -35,6 +35,10 @@ module dedup_top
   logic                                 core_rst;
   logic                                 cfg_port_rst_n;
   logic                                 partition_rst_n;
+  logic                                 partition_pin_rst_n;   // as the partitions' own pin flops hold it
+  logic                                 core_ready;
+  logic                                 core_ready_n;
+  logic                                 core_ready_cfg;
 
   // INGEST AND PAGE BUS
   logic                                 credit_any;
@@ -137,11 +141,38 @@ module dedup_top
     .rst_out_n (cfg_port_rst_n)
   );
 
-  assign core_rst = !core_rst_n;
-
+  // The partitions flop partition_rst_n at their pins, so their logic leaves
+  // reset two edges after it rises. The top's own reset is held over the same
+  // two edges, so that the top and the partitions come out of every reset
+  // together, even a pulse with no clk edge inside it. A request line of a
+  // partition is then never answered from state that the other side cleared.
   always_ff @(posedge clk) begin
     partition_rst_n <= core_rst_n;
+    partition_pin_rst_n <= partition_rst_n;
   end
+
+  assign core_rst = !core_rst_n || !partition_rst_n || !partition_pin_rst_n;
+
+  // CORE READY
+  // Falls with rst_n and rises once the core is out of reset. The register
+  // port completes no access until this has crossed to cfg_clk, so an answer
+  // from before a reset is never acknowledged.
+  DFFASRHQNx1_ASAP7_75t_R u_core_ready (
+    .CLK    (clk),
+    .D      (!core_rst),
+    .RESETN (rst_n),
+    .SETN   (1'b1),
+    .QN     (core_ready_n)
+  );
+
+  assign core_ready = !core_ready_n;
+
+  sync_2ff_clear u_core_ready_sync (
+    .clk   (cfg_clk),
+    .rst_n (rst_n),
+    .d     (core_ready),
+    .q     (core_ready_cfg)
+  );
 
   // INGEST
   top_ingest u_ingest (
@@ -268,6 +299,7 @@ module dedup_top
     .cfg_clk     (cfg_clk),
     .rst         (!cfg_port_rst_n),
     .port_rst_n  (cfg_port_rst_n),
+    .core_ready  (core_ready_cfg),
     .cfg_req     (cfg_req),
     .cfg_we      (cfg_we),
     .cfg_addr    (cfg_addr),

@@ -3,6 +3,7 @@ module top_cfg_port (
   input  logic        cfg_clk,
   input  logic        rst,
   input  logic        port_rst_n,   // falls with the pin, rises two edges after it
+  input  logic        core_ready,   // falls with rst_n, rises once the core is out of reset
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [11:0] cfg_addr,
@@ -81,7 +82,7 @@ module top_cfg_port (
         end
 
         CFG_WAIT: begin
-          if (done_sync) begin
+          if (done_sync && core_ready) begin
             state <= CFG_END;
             cross_req <= 1'b0;
             ack_q <= 1'b1;
@@ -89,8 +90,13 @@ module top_cfg_port (
           end
         end
 
+        // rst_n cut an acknowledge at the pin before its edge, so the access
+        // is served again once the core is out of reset.
         default: begin
-          if (!req_q) begin
+          if (ack_q && !core_ready) begin
+            state <= CFG_WAIT;
+            cross_req <= 1'b1;
+          end else if (!req_q) begin
             state <= CFG_IDLE;
           end
         end
@@ -98,6 +104,6 @@ module top_cfg_port (
     end
   end
 
-  assign cfg_ack = ack_q && port_rst_n;
+  assign cfg_ack = ack_q && port_rst_n && core_ready;
 
 endmodule

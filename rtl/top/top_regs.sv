@@ -56,14 +56,14 @@ module top_regs
     .q   (req_sync)
   );
 
-  // cross_done and the read data are left out of the core reset, so an access
-  // already served completes normally across rst_n. A new one waits for the
-  // end of the reset and then sees the cleared registers.
+  // The core reset drops an answer that the register port has not yet
+  // acknowledged, and the port holds the request, so the access is served
+  // again after the reset with the cleared registers.
   assign serve = req_sync && !cross_done && !rst;
   assign write = serve && cross_we;
 
   always_ff @(posedge clk) begin
-    if (!req_sync) begin
+    if (rst || !req_sync) begin
       cross_done <= 1'b0;
     end else if (serve) begin
       cross_done <= 1'b1;
