@@ -29,20 +29,20 @@ dedup_top,bench_lane2_pages,80
 dedup_top,bench_lane3_pages,80
 dedup_top,bench_sha_engines,8
 dedup_top,bench_single_bytes_per_cycle,0.932
-dedup_top,cell_area_um2,4294.07
+dedup_top,cell_area_um2,4382.41
 dedup_top,core_area_um2,122454
 dedup_top,die_area_um2,122467
-dedup_top,excepted_endpoints,3206
+dedup_top,excepted_endpoints,3230
 dedup_top,exceptions,14
-dedup_top,hold_slack_ns,0.01061
+dedup_top,hold_slack_ns,0.005487
 dedup_top,max_delays_ns,9.943
 dedup_top,period_ns,0.943
-dedup_top,power_mw,250.249
-dedup_top,setup_slack_ns,0.043255
-dedup_top,synth_cells,19185
+dedup_top,power_mw,250.168
+dedup_top,setup_slack_ns,0.049402
+dedup_top,synth_cells,19622
 dedup_top,throughput_share,1.01908
-dedup_top,timed_endpoints,55041
-dedup_top,wire_length_um,795235
+dedup_top,timed_endpoints,55066
+dedup_top,wire_length_um,783491
 hash_lane,bench_bist_cycles,2579
 hash_lane,bench_bytes_per_cycle,7.745
 hash_lane,bench_cycles,173922

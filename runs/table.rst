@@ -444,3 +444,23 @@ Runs
      - 0
      - 28,661
      - 4,362
+   * - reset_alignment
+     - dedup_top
+     - final, slack only, not kept (stages written out twice)
+     - +10.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 29,573
+     - 4,443
+   * - reset_alignment
+     - dedup_top
+     - sign-off PASS
+     - +49.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 29,447
+     - 4,382

@@ -23,46 +23,48 @@ descriptor output stage. `make picture-dedup_top` draws it.
 **Every level passes its whole sign-off run (SIGNOFF PASS): `chunker`,
 `hash_lane` and `dedup_top`.** The project's own checks pass too, flat
 timing across the levels included. The release bars (`signoff run
---release`) pass at every level too, on a clean clone of `cf6ce8a`, whose
-layouts are those of `13edff5`. One target is
-missed: the design is placed as 180,566 cells against the specification's
-118,000 or so (192,327 before the third size reduction, 211,906 before the
-second and 231,995 before the first). The
+--release`) passed at every level on a clean clone of `cf6ce8a`, whose
+top layout came before the reset alignment below. One target is
+missed: the design is placed as 181,764 cells against the specification's
+118,000 or so (180,566 before the reset alignment, 192,327 before the third
+size reduction, 211,906 before the second and 231,995 before the first). The
 locked cell counts that sign-off's size check reads are twice the
 specification's estimates, so the check passes, and `signoff/pending` lists
 the miss as a row of the project's own (`placed-cells`).
 
 ## Targets
 
-Figures come from commit `13edff5`, built with `make` at its default of 8
-threads, after the third size reduction (`runs/third_size_reduction.rst`).
+Figures come from commit `25c8b82`, built with `make` at its default of 8
+threads, after the reset alignment (`runs/reset_alignment.rst`). The
+partitions' GDS is byte for byte that of `13edff5`, after the third size
+reduction (`runs/third_size_reduction.rst`), and the top was laid out anew.
 Sign-off figures are from the whole `signoff run --record` of each level on
 those layouts, in the main checkout (records in
-`runs/third_size_reduction.rst`). The SRAMs have
+`runs/reset_alignment.rst`). The SRAMs have
 typical-only views, so their timing is an estimate, as is the power of the
 partitions and SRAMs at the top.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS and FF, all modes | WNS +37.1 ps chunker, +35.4 ps hash_lane, +43.3 ps func and mbist top; scan mode +1,541 ps chunker, +1,134 ps hash_lane, +1,205 ps top | sign-off `slack` |
-| hold | SS and FF, all modes | +9.3 ps chunker, +9.3 ps hash_lane, +10.6 ps top (FF) | sign-off `slack` |
-| hold and setup across levels | flat, SS and FF, all modes | hold +31.7 ps at SS, +7.2 ps at FF; setup +35.9 ps func and mbist, +525.2 ps scan | `make check-flat-timing` |
+| core clock, setup | 943 ps at SS and FF, all modes | WNS +37.1 ps chunker, +35.4 ps hash_lane, +49.4 ps func and mbist top; scan mode +1,541 ps chunker, +1,134 ps hash_lane, +1,203 ps top | sign-off `slack` |
+| hold | SS and FF, all modes | +9.3 ps chunker, +9.3 ps hash_lane, +5.5 ps top (FF) | sign-off `slack` |
+| hold and setup across levels | flat, SS and FF, all modes | hold +31.7 ps at SS, +9.3 ps at FF; setup +35.9 ps func and mbist, +467.0 ps scan | `make check-flat-timing` |
 | throughput, 16 contexts | 95% of min(8, 0.95 x engines) | 7.745 bytes per cycle, 102% of 7.6 | testbench run `workload` |
 | SHA engines | 8 to 16 in total | 8 (2 per lane) | testbench run `workload` |
 | one context alone | 0.93 bytes per cycle or more | 0.932 | testbench run `single` |
-| size | about 118,000 cells, 22 SRAMs | **missed**: 11,641 + 4 x 35,169 + 28,249 = 180,566 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, over a fifth of the synthesized cells (22%) are inverters behind scan flops that have an inverted output only, and the lane carries 4,404 setup and 718 hold buffers; synthesis at high effort and partition inputs padded for hold from 45 ps after the mean clock arrival took 11,761 cells out (`runs/third_size_reduction.rst`), after 19,579 in the second size reduction; a later trial with fewer placement buffers was not kept (`runs/placement_buffers.rst`); every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
+| size | about 118,000 cells, 22 SRAMs | **missed**: 11,641 + 4 x 35,169 + 29,447 = 181,764 placed cells, 22 SRAMs; the SHA engines are about twice the planned size, over a fifth of the synthesized cells (22%) are inverters behind scan flops that have an inverted output only, and the lane carries 4,404 setup and 718 hold buffers; synthesis at high effort and partition inputs padded for hold from 45 ps after the mean clock arrival took 11,761 cells out (`runs/third_size_reduction.rst`), after 19,579 in the second size reduction; a later trial with fewer placement buffers was not kept (`runs/placement_buffers.rst`); the top's new layout after the reset alignment added 1,198 cells (`runs/reset_alignment.rst`); every level is within sign-off's size limit, whose locked cell counts are twice the estimates (`signoff/pending`) | sign-off `placement`, `size` |
 | outline | twice as wide as tall | 494.1 x 247.9 um (1.99; the check allows 1%) | `make check-measures` |
 | utilization | 52% per partition at RTL freeze | 52.0% synthesized in both; cells and SRAMs over the core after routing 56.8% chunker, 58.2% hash_lane | `make check-floorplan`, sign-off's cell and core areas |
 | channels | at most 12 um | 11.93 um | `make check-floorplan` |
-| SLVT share | at most 25% per level | 1.9% chunker, 7.6% hash_lane, 1.5% top | `make check-measures` |
+| SLVT share | at most 25% per level | 1.9% chunker, 7.6% hash_lane, 0.7% top | `make check-measures` |
 | routing layers | M1 to M6 in partitions, M7 at the top | as set; routing check clean | sign-off `routing` |
 | static IR drop | 1% per partition, 2% at the top | 0.67% chunker, 0.69% hash_lane, 1.74% VDD and 1.59% VSS top | sign-off `ir` |
-| clock slew | ASAP7 limit | 34 ps chunker, 33 ps hash_lane, 33 ps top | sign-off `clocks` |
+| clock slew | ASAP7 limit | 34 ps chunker, 33 ps hash_lane, 37 ps top | sign-off `clocks` |
 | test muxes on SRAM pins | at most one 2-input mux | one on every pin of all 22 SRAMs | `make check-measures` |
 | March C- | all 22 macros within 20,000 cycles | 2,579 cycles, all 22 fail bits seen on the final netlists | `make check-mbist MBIST_STAGE=final` |
 | scan chains | at most 350 flops | longest 106 chunker, 243 hash_lane, 321 top, ordered along the clock tree; every chain shifts on the final netlists | `make check-scan` |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 97% and 95% chunker, 93% and 95% hash_lane, 87% and 90% top | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 97% and 95% chunker, 93% and 95% hash_lane, 93% and 90% top | sign-off `mutants` |
 | marks to the lane | within 10 cycles of the last beat | 9 cycles by construction | doc/partitions.rst |
 
 ## Sign-off
@@ -81,10 +83,10 @@ of the commit above, in the main checkout, `lock` included (the top's
 `signoff/pending` holds one row of the project's own, `placed-cells`, for
 the size target above. The command leaves such rows out of its verdict.
 
-The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
-commit `cf6ce8a` with an empty build folder, rebuilt every level from the
-committed files to GDS byte for byte that of the main checkout (checked by
-MD5), passed the release bars at every level (27, 27 and 29 checks, the
+Before the reset alignment, the release run, `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of commit `cf6ce8a` with an empty
+build folder, rebuilt every level from the committed files to GDS byte for
+byte that of the main checkout then (checked by MD5), passed the release bars at every level (27, 27 and 29 checks, the
 `record` check included) and then every own check, in 83 minutes at 8
 threads, beside a CI run for its first 23 minutes
 (`runs/third_size_reduction.rst`). Before the third size reduction, the
@@ -107,8 +109,8 @@ each partition's measured one (`runs/size_reduction.rst`). Without the
 layout tool's crosstalk buffers the ingest inputs missed flat hold by 6.7 ps
 (`runs/crosstalk_cures.rst`); the top's ECO now pads them from scratch
 against the flat reference at both corners, and flat hold read +10.0 ps
-(`runs/second_size_reduction.rst`), and +7.2 ps after the third size
-reduction. On a trial layout of that reduction, flat setup missed by
+(`runs/second_size_reduction.rst`), +7.2 ps after the third size
+reduction and +9.3 ps on the top's new layout after the reset alignment. On a trial layout of that reduction, flat setup missed by
 13.5 ps on the ingest inputs: the register that flat timing took as the
 budgets' reference arrived 29.6 ps after the mean late arrival of all
 registers at SS, which the ECO's estimate of the flat reference did not
@@ -128,11 +130,14 @@ alone, which the reset synchronizer's kit flops cured.
 `runs/signoff_pass.rst` gives the sign-off runs and `runs/top_grid.rst` what
 took the top to its first pass.
 
-The RTL is frozen at commit `541b729`. Two changes have come since, each
+The RTL is frozen at commit `541b729`. Three changes have come since, each
 with its reason from a report or a failing check: the reset synchronizer's
-stages became kit flops (`5fa2625`), and clock gates and a leaner chaining
+stages became kit flops (`5fa2625`), clock gates and a leaner chaining
 sum took 4,468 cells out of each lane and 4,545 out of the top's own logic
-(`d24b8cb`, for the size miss; `runs/size_reduction.rst`). Synthesis at
+(`d24b8cb`, for the size miss; `runs/size_reduction.rst`), and the top's
+reset and register port were mended for two faults that the testbench runs
+`reset_pulse` and `reset_register` show (`25c8b82`; design review L-5 and
+L-6; `runs/reset_alignment.rst`). Synthesis at
 high effort (`8590665`, a change of the tools only) gave smaller cell areas
 again. At 52% utilization the synthesized cell and SRAM areas of the
 current RTL and synthesis give these outlines (the specification, section
@@ -143,7 +148,7 @@ current RTL and synthesis give these outlines (the specification, section
 |---|---|---|---|
 | `chunker` | 1,263.3 | 175.6 | 54.702 x 54.810 |
 | `hash_lane` | 4,499.7 | 5,617.9 | 170.154 x 117.990 |
-| `dedup_top` | 2,963.7 | 6,224.4 | 494.096 x 247.860, set by the partitions |
+| `dedup_top` | 2,968.1 | 6,224.4 | 494.096 x 247.860, set by the partitions |
 
 ## Building and testing
 
@@ -157,8 +162,9 @@ quiet cycles and reset release) on the RTL and on broken copies, takes
 `hash_lane` through placement, proves that netlist equal to the RTL, runs
 the early sign-off of every level and the floorplan and scan check. The
 top's bench and mutants run beside the other steps. On a clean clone of
-`af4e7f6` with an empty home folder, `.ci/run` passed all 11 steps in
-1,402 s at 4 threads, beside a release run on another clone (and in 1,551 s
+`25c8b82` with an empty home folder, `.ci/run` passed all 11 steps in
+1,622 s at 4 threads, beside the whole sign-off run of the top (on a clone
+of `af4e7f6` in 1,402 s beside a release run, and in 1,551 s
 on a clone of `496b9e2`, beside a whole sign-off run).
 
 `make` builds every level to GDS (`make final-LEVEL`, with the stages
