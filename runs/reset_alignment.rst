@@ -205,3 +205,22 @@ The top's hold at FF fell from +10.6 to +5.5 ps, on an ingest input, and
 is the thinnest margin of the three levels. CI (``.ci/run``) passed all 11
 steps on a clean clone of ``25c8b82`` in 1,622 s at 4 threads, beside the
 top's sign-off run.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release NUM_THREADS=8`` on a clean clone of
+``32c19d6`` with an empty build folder took 6,639 s. From its 26th minute
+it ran beside a CI run (``.ci/run`` on another clean clone of ``32c19d6``,
+all 11 steps passed in 2,290 s). It rebuilt the GDS of every level byte for
+byte that of the main checkout (checked by MD5), passed the release bars at
+every level, the ``record`` check against ``runs/signoff.csv`` included
+(``lock`` was not applicable in the clone), and then every own check on the
+final netlists:
+
+.. code-block:: text
+
+   SIGNOFF PASS chunker: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hash_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dedup_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat timing final with extracted parasitics: PASS setup WNS 35.9 ps (func slow), hold WNS 9.3 ps (func fast), 6 sessions

@@ -23,8 +23,8 @@ descriptor output stage. `make picture-dedup_top` draws it.
 **Every level passes its whole sign-off run (SIGNOFF PASS): `chunker`,
 `hash_lane` and `dedup_top`.** The project's own checks pass too, flat
 timing across the levels included. The release bars (`signoff run
---release`) passed at every level on a clean clone of `cf6ce8a`, whose
-top layout came before the reset alignment below. One target is
+--release`) pass at every level too, on a clean clone of `32c19d6`, whose
+layouts are those of `25c8b82`. One target is
 missed: the design is placed as 181,764 cells against the specification's
 118,000 or so (180,566 before the reset alignment, 192,327 before the third
 size reduction, 211,906 before the second and 231,995 before the first). The
@@ -83,16 +83,18 @@ of the commit above, in the main checkout, `lock` included (the top's
 `signoff/pending` holds one row of the project's own, `placed-cells`, for
 the size target above. The command leaves such rows out of its verdict.
 
-Before the reset alignment, the release run, `make signoff
-SIGNOFF_ARGS=--release` on a clean clone of commit `cf6ce8a` with an empty
-build folder, rebuilt every level from the committed files to GDS byte for
-byte that of the main checkout then (checked by MD5), passed the release bars at every level (27, 27 and 29 checks, the
-`record` check included) and then every own check, in 83 minutes at 8
-threads, beside a CI run for its first 23 minutes
-(`runs/third_size_reduction.rst`). Before the third size reduction, the
-same run had passed in the same way on a clean clone of commit `ccb1897`,
-in 93 minutes (`runs/second_size_reduction.rst`). The `lock` check was not
-applicable in either, since a clone has no locked limits beside it. Before the second size
+The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+commit `32c19d6` with an empty build folder, rebuilt every level from the
+committed files to GDS byte for byte that of the main checkout (checked by
+MD5), passed the release bars at every level (27, 27 and 29 checks, the
+`record` check included) and then every own check, in 111 minutes at 8
+threads, beside a CI run for 38 of those minutes
+(`runs/reset_alignment.rst`). Before the reset alignment, the same run had
+passed in the same way on a clean clone of commit `cf6ce8a`, in 83 minutes
+(`runs/third_size_reduction.rst`). Before the third size reduction, it
+had passed on a clean clone of commit `ccb1897`, in 93 minutes
+(`runs/second_size_reduction.rst`). The `lock` check was not
+applicable in any of them, since a clone has no locked limits beside it. Before the second size
 reduction the same run had passed on clones of `009e445`, `824c94e` and
 `72bc857`. An earlier release run, on a clone of `1f79d8c`, failed only the
 top's `record` check, because that commit did not yet hold the top's new
@@ -162,9 +164,10 @@ quiet cycles and reset release) on the RTL and on broken copies, takes
 `hash_lane` through placement, proves that netlist equal to the RTL, runs
 the early sign-off of every level and the floorplan and scan check. The
 top's bench and mutants run beside the other steps. On a clean clone of
-`25c8b82` with an empty home folder, `.ci/run` passed all 11 steps in
-1,622 s at 4 threads, beside the whole sign-off run of the top (on a clone
-of `af4e7f6` in 1,402 s beside a release run, and in 1,551 s
+`32c19d6` with an empty home folder, `.ci/run` passed all 11 steps in
+2,290 s at 4 threads, beside a release run (on a clone of `25c8b82` in
+1,622 s beside the top's sign-off run, on a clone of `af4e7f6` in 1,402 s
+beside a release run, and in 1,551 s
 on a clone of `496b9e2`, beside a whole sign-off run).
 
 `make` builds every level to GDS (`make final-LEVEL`, with the stages
