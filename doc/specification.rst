@@ -453,10 +453,10 @@ reset has cleared.
 
 ``s_axis_tready`` and ``desc_valid`` are gated at the pin by the output of
 the ``rst_n`` synchronizer, and ``cfg_ack`` by that of the ``cfg_rst_n``
-synchronizer. Each gate falls with its pin and opens two edges after it,
-while the registers behind the gates stay low until the core has left
-reset. A registered output would still complete a transfer on the first edge
-after the reset is asserted.
+synchronizer. Each gate falls with its pin and opens two edges after it, and
+the register behind it stays low until its own logic has left reset, which
+in the core is two edges later. A registered output would still complete a
+transfer on the first edge after the reset is asserted.
 
 ``cfg_ack`` is also gated by the core's ready level (``u_core_ready``). This
 flop is cleared by ``rst_n`` directly and set on the first edge after the
