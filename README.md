@@ -164,8 +164,9 @@ quiet cycles and reset release) on the RTL and on broken copies, takes
 `hash_lane` through placement, proves that netlist equal to the RTL, runs
 the early sign-off of every level and the floorplan and scan check. The
 top's bench and mutants run beside the other steps. On a clean clone of
-`32c19d6` with an empty home folder, `.ci/run` passed all 11 steps in
-2,290 s at 4 threads, beside a release run (on a clone of `25c8b82` in
+`d929f5a` with an empty home folder, `.ci/run` passed all 11 steps in
+2,472 s at 4 threads, with nothing else running (on a clone of `32c19d6` in
+2,290 s beside a release run, on a clone of `25c8b82` in
 1,622 s beside the top's sign-off run, on a clone of `af4e7f6` in 1,402 s
 beside a release run, and in 1,551 s
 on a clone of `496b9e2`, beside a whole sign-off run).
